@@ -1,0 +1,435 @@
+Warp trace encoder specification
+================================
+
+The warp trace encoder (WTE) records the control flow of four streaming
+multiprocessors (SMs) of a GPU. Each SM sends at most one branch event per core
+cycle. The encoder keeps a 128-bit state word for each of the 64 warps of each
+SM and turns the events into compressed, variable-length packets. The packets
+leave, packed back to back, as 128-bit beats on an AXI4-Stream master in the
+trace clock domain. Configuration, filters and counters sit behind an
+AXI4-Lite slave. The block is one flat sign-off level named ``wte`` in ASAP7 at
+1.0 GHz, with about 50,000 instances and ten SRAM macros.
+
+Ports and registers are specified in the interface specification. Integration
+rules (clock balancing, resets, pin sides) are in the integration notes.
+
+Events
+------
+
+An event is accepted on ``smN_ev_valid`` and ``smN_ev_ready`` both high at a
+rising edge of ``core_clk``. ``smN_ev_ready`` is high whenever the core domain
+is out of reset, so an SM never stalls. An event that cannot be traced is
+dropped and counted.
+
+The event carries the warp (6 bits), the branch address ``pc`` (45 bits), the
+active mask (32 bits), the branch kind (3 bits), the taken flag and the target
+address (45 bits). All four SMs share ``sm_timestamp`` (20 bits), which is
+sampled with every event.
+
+.. list-table:: Branch kinds
+   :header-rows: 1
+
+   * - Kind
+     - Name
+     - Traced as
+   * - 0
+     - direct conditional
+     - atom (the taken flag)
+   * - 1
+     - direct unconditional, direct call
+     - atom (the taken flag)
+   * - 2
+     - indirect jump
+     - target address
+   * - 3
+     - indirect call
+     - target address
+   * - 4
+     - return
+     - target address
+   * - 5 to 7
+     - reserved
+     - atom (the taken flag)
+
+Kinds 2, 3 and 4 are indirect. Their taken flag is ignored and the target is
+always traced. Every other kind is direct.
+
+The resume address of an event is its target when it is indirect or taken,
+and its ``pc`` otherwise. A decoder that holds the program continues from the
+fall-through of ``pc`` in the second case.
+
+Warp state
+----------
+
+Each SM has 64 state words, one per warp, held in two 64x64 macros (bits 63:0
+and 127:64, address = warp). State memory is never reset.
+
+.. list-table:: State word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 44:0
+     - ``last_addr``
+     - address of the last traced indirect target or full packet
+   * - 76:45
+     - ``last_mask``
+     - active mask at the last traced packet
+   * - 96:77
+     - ``last_ts``
+     - timestamp of the warp's last packet
+   * - 101:97
+     - ``atom_count``
+     - pending atoms, 0 to 16
+   * - 117:102
+     - ``atoms``
+     - pending atoms, oldest in bit 102
+   * - 127:118
+     - unused
+     - written as zero
+
+Each SM also keeps three 64-bit vectors in flip-flops, cleared by a core reset,
+by a capture start and while the trace link is down (see Resets).
+
+- ``synced``: the decoder holds the warp's last address, mask and timestamp.
+- ``seen_current`` and ``seen_previous``: the warp sent a packet in this half
+  of the timestamp range (2^19 ticks) or in the previous half.
+
+The age vectors rotate in every core cycle in which bit 19 of the timestamp
+that travels down the lane's pipeline differs from its value in the previous
+cycle. The timestamp travels every cycle, with or without an event, so a lane
+that is idle for a whole timestamp range still ages its warps out. On a
+rotation ``seen_previous`` takes ``seen_current`` and ``seen_current`` is
+cleared. A warp is recent when either bit is set. A warp that is not recent
+may be more than 2^20 ticks past its last packet, so its timestamp delta could
+alias, and it sends a full packet.
+
+A word read for a warp whose ``synced`` bit is clear is treated as empty: its
+atoms are discarded and its address, mask and timestamp are not used.
+
+Encoding rules
+--------------
+
+An event sends at most one packet. For an accepted event of warp ``w`` the
+lane decides as follows, in this order.
+
+1. The capture is stopped: the event is rejected and changes nothing.
+2. A filter rejects the event: the state word is not changed. If ``w`` is
+   synced and has pending atoms, an atom packet carries them (timestamp delta
+   against ``last_ts``). ``synced[w]`` is cleared, because the decoder cannot
+   follow the warp across the gap.
+3. ``w`` is not synced, or not recent: a full packet is sent. It carries the
+   event's timestamp, resume address and mask. If ``w`` is synced (the age
+   case) its pending atoms are carried too. The state becomes
+   ``last_addr`` = resume address, ``last_mask`` = mask, ``last_ts`` = event
+   timestamp, no atoms, and ``synced[w]`` is set.
+4. Otherwise a direct event appends its taken flag to the pending atoms. An
+   indirect event sets D (address delta = target - ``last_addr``). A mask that
+   differs from ``last_mask`` sets M (mask delta = mask XOR ``last_mask``).
+
+   - If D or M is set, a delta packet is sent with the pending atoms (the
+     event's own atom last, for a direct event), the address delta if D and
+     the mask delta if M. The state takes the new address (if D), the new mask
+     (if M), the event's timestamp, and no atoms.
+   - Otherwise, if the pending atoms now number 16, they leave in an atom
+     packet and the state has no atoms. The state takes the event's
+     timestamp.
+   - Otherwise no packet is sent and only the atoms change.
+
+Every packet of a warp sets its ``seen_current`` bit. The address delta is
+taken modulo 2^45 and read as a signed 45-bit number. The timestamp delta is
+the event's timestamp minus ``last_ts`` modulo 2^20.
+
+Packet format
+-------------
+
+A packet is a whole number of nibbles, at most 40 (160 bits). Its first nibble
+is the type. Fields follow in the order given, each least significant bit
+first, and the packet's bit 0 is the type's bit 0.
+
+.. list-table:: Packet types
+   :header-rows: 1
+
+   * - Type
+     - Packet
+     - Fields after the type
+   * - 0x0
+     - pad
+     - none (one nibble)
+   * - 0x1
+     - overflow marker
+     - SM (4 bits, value 0 to 3), dropped count (16 bits, saturating)
+   * - 0x2
+     - full
+     - warp (8), timestamp (20), resume address (48, bits 47:45 zero),
+       mask (32)
+   * - 0x3
+     - full with atoms
+     - as 0x2, then the atom field
+   * - 0x4
+     - sync
+     - only as the first nibble of a sync beat
+   * - 0x5 to 0x8
+     - reserved
+     -
+   * - 0x9 to 0xF
+     - delta
+     - warp (8), timestamp delta, then the optional fields that the type's
+       bits select: bit 0 the atom field, bit 1 the address delta, bit 2 the
+       mask delta, in that order
+
+The warp field holds the SM number in bits 7:6 and the warp in bits 5:0. An
+atom packet is type 0x9.
+
+Variable-length fields use nibbles that carry three data bits each (bits 2:0)
+and a continuation bit (bit 3), which is 1 when another nibble of the field
+follows. The first nibble carries the least significant data bits. Every
+field uses as few nibbles as its value allows, and at least one.
+
+- Timestamp delta: unsigned, 1 to 7 nibbles.
+- Address delta: signed, sign-extended from bit 2 of the last nibble, 1 to 15
+  nibbles.
+- Atom field: the data bits are the atoms, oldest first, then a single 1 as a
+  stop bit, then zeros to the end of the last nibble. For 1 to 16 atoms it
+  takes 1 to 6 nibbles.
+- Mask delta: one nibble holding n - 1 in bits 2:0 (bit 3 zero), then the n
+  lowest nibbles of the XOR, where n is the position of its highest non-zero
+  nibble plus one.
+
+The longest delta packet is 3 + 7 + 6 + 15 + 9 = 40 nibbles. A full packet is
+28 nibbles (112 bits), or 34 with 16 atoms.
+
+.. list-table:: Examples (nibbles in stream order)
+   :header-rows: 1
+
+   * - Case
+     - Nibbles
+     - Reading
+   * - SM1 warp 5, return to 8 bytes past ``last_addr``, 3 ticks after its
+       last packet
+     - ``A 5 4 3 8 1``
+     - type 0xA (address delta), warp 0x45, timestamp delta 3, address delta
+       8 (data 000 with continuation, then data 001)
+   * - SM0 warp 2, atom packet of atoms 1, 0, 1, 1, 2 ticks later
+     - ``9 2 0 2 D 3``
+     - type 0x9, warp 0x02, timestamp delta 2, atom data 1 0 1 then 1 1 0
+       (the last 1 of the atoms, the stop bit, a zero)
+
+Stream and beats
+----------------
+
+Nibble k of the stream goes into ``m_axis_tdata[4j+3:4j]`` of beat ``k / 32``,
+with ``j = k mod 32``. Packets are written back to back and may straddle
+beats. A pad is a zero nibble, which a decoder skips.
+
+A sync beat is a whole beat with ``m_axis_tlast`` high and ``m_axis_tdata``
+equal to 0x4 (type 0x4 in nibble 0, all other bits zero). Every other beat has
+``m_axis_tlast`` low. The packer writes a sync beat:
+
+- after every core reset, and after every trace reset, before any packet,
+- at every capture start, ahead of every packet still waiting in the queues
+  and the tree,
+- when the number of beats written since the last sync beat reaches
+  ``SYNC_INTERVAL`` (4096 after reset, 0 turns periodic sync beats off).
+
+A partly filled beat is padded with zero nibbles and written before a sync
+beat, after 16 core cycles without a new packet, and at the end of a flush. A
+decoder discards a partial packet when a sync beat arrives and starts a new
+packet at nibble 0 of the next beat. Warps keep their decoder state across a
+sync beat.
+
+Overflow and resync
+-------------------
+
+Each SM has a packet queue of ``QUEUE_DEPTH`` entries (planned 4, accepted 2
+to 8), one packet per entry. A packet is dropped only at its queue:
+
+- when the queue has no free entry, counting an entry that the tree takes in
+  the same cycle as free,
+- when an overflow marker is waiting and the queue has fewer than two free
+  entries,
+- when it is a full packet and the queue holds another packet than one leaving
+  in this cycle, or the output FIFO holds 64 beats or more,
+- when it is a delta or atom packet of a warp whose earlier packet was
+  dropped after this packet's event read the warp's ``synced`` bit (the packet
+  was computed against state that the decoder never received).
+
+A dropped packet clears its warp's ``synced`` bit and adds one to the SM's
+dropped count and to its ``SMn_DROPS`` counter. A dropped full packet leaves
+its warp unsynced. While the dropped count is not zero, an overflow marker is
+waiting. It is written when at least two entries are free, together with the
+packet that arrives in that cycle, the marker first. Packets of one SM stay in
+order, and the marker stands between the last packet before the drops and the
+first one after them.
+
+Full packets are admitted only into an empty queue and while the output FIFO
+is at most half full. Delta packets of synced warps therefore keep their
+bandwidth while the unsynced warps resynchronize, and the set of unsynced
+warps shrinks whenever the packets average less than the link.
+
+Packing tree
+------------
+
+The packet queues of SM0 and SM1 feed node 01, those of SM2 and SM3 feed node
+23, and both nodes feed the root. A node takes up to one packet from each
+input per cycle and passes them on as one group, in round-robin order when
+both inputs have a packet. The root takes both groups in one cycle when its
+accumulator has room, appends them, and writes at most one beat per core
+cycle into the output FIFO. The tree therefore sustains four packets per core
+cycle. The order of packets of different SMs is free.
+
+Output FIFO and AXI4-Stream master
+----------------------------------
+
+The output FIFO holds 128 beats in two 128x64 two-clock macros (bits 63:0 and
+127:64) and a 128-bit flag array for ``m_axis_tlast``. It is written in the
+core domain and read in the trace domain. Its 8-bit Gray pointers cross
+through two-flop synchronizers, and read data is qualified by the synchronized
+write pointer. The AXI4-Stream master reads ahead and keeps a skid register,
+so it offers one beat per trace cycle while ``m_axis_tready`` is high. A beat
+once offered stays valid and unchanged until it is accepted.
+
+Capture, filters and flush
+--------------------------
+
+The capture runs while ``CTRL.ENABLE`` is 1. A capture start (``ENABLE`` from
+0 to 1) clears every ``synced`` and age vector and writes a sync beat. Events
+of a stopped capture are rejected and change nothing.
+
+An event passes the filters when its SM is enabled in ``SM_ENABLE``, its warp
+is enabled in ``WARP_MASK``, and, while ``CTRL.ADDR_FILTER`` is 1, its ``pc``
+lies within ``ADDR_LOW`` and ``ADDR_HIGH`` inclusive. The core domain uses a
+copy of these settings that follows the registers with a delay of two core
+cycles. An event and a register write that meet in one cycle may therefore
+see the old or the new setting, and the order is free for the two cycles
+after the write's response.
+
+A flush (``CTRL.FLUSH``) stops the capture and walks the 64 warps of each SM.
+Once the capture is stopped every read slot of the state macros is free. For
+every synced warp with pending atoms the walk sends an atom packet with the
+current timestamp and clears the atoms in the state word. The walk skips
+unsynced warps and leaves ``synced`` as it is. It issues a read only when the
+SM's queue has room for that packet and for every walk packet still in the
+pipeline, so a flush never drops a packet. When every lane's walk is done and
+the queues, nodes and root are empty, the root pads and writes the last beat
+and ``STATUS.FLUSH_DONE`` is set. A flush takes about 70 core cycles when the
+stream is not stalled. A capture start written during a walk takes effect
+when the walk ends.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``core_clk``
+     - 1.0 ns
+     - lanes, queues, tree, FIFO write side, counters, state macros
+   * - ``cfg_clk``
+     - 2.0 ns
+     - AXI4-Lite slave and registers, synchronous 2:1 with ``core_clk``
+   * - ``trace_clk``
+     - 1.25 ns
+     - FIFO read side and AXI4-Stream master, asynchronous
+   * - ``scan_clk``
+     - 10 ns
+     - every flip-flop in scan shift
+
+Paths between ``cfg_clk`` and ``core_clk`` are single-cycle paths of the core
+clock with no exception. A cfg-domain pulse reaches the core domain as a
+toggle. The only crossings into or out of the trace domain are the FIFO
+pointers and the reset handshake signals, each through a two-flop
+synchronizer, bounded at 1.0 ns.
+
+In mode ``func``, ``scan_mode`` and ``scan_en`` are 0. In mode ``shift`` both
+are 1, ``scan_clk`` clocks every flip-flop through a clock mux at each
+functional clock root, and the sixteen chains shift from ``scan_in`` to
+``scan_out``. Every flip-flop is a scan flip-flop except the synchronizer
+stages. Each chain stays within one functional clock domain. Clock gates take
+``scan_en`` on their test enable.
+
+Resets
+------
+
+Each domain has its own active-low reset, synchronized in its domain and used
+as a synchronous reset. No port accepts a transfer while the logic behind it is
+in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+   * - ``core_rst_n``
+     - Lanes, ``synced`` and age vectors, queues, tree, counters and the FIFO
+       write side are cleared. ``smN_ev_ready`` is low during the reset. The
+       FIFO is emptied from both sides by a handshake with the trace side.
+       The beat already offered on the stream stays valid until accepted, and
+       the next beat is a sync beat. The registers keep their values, so a
+       running capture goes on with full packets.
+   * - ``trace_rst_n``
+     - The FIFO read side and the stream master are cleared and
+       ``m_axis_tvalid`` is low. The core side sees the link go down through
+       a synchronizer. It discards the packets in the queues, nodes and root,
+       holds every ``synced`` vector clear, and drops and counts the packets
+       that arrive until the link is back. It then writes a sync beat, and the
+       overflow markers follow.
+   * - ``cfg_rst_n``
+     - The registers return to their reset values, which stop the capture.
+       ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low
+       during the reset. The core domain is not reset. The next capture start
+       clears every ``synced`` vector.
+
+FIFO reset handshake
+~~~~~~~~~~~~~~~~~~~~
+
+A pointer that jumps to zero changes several Gray bits at once, and a short
+reset can fall between two edges of the other clock. The FIFO is therefore
+emptied by a four-phase handshake in which neither pointer moves while the
+other side can sample it. The request is a flip-flop whose reset value is
+active, so even a one-cycle reset is held until served.
+
+1. The side that was reset (or the core side, on seeing the trace side's
+   request) raises the core-side request. The core side stops writing.
+2. The trace side stops reading new beats (the offered beat stays), clears
+   its read pointer and acknowledges.
+3. The core side clears its write pointer, waits two core cycles and lowers
+   the request.
+4. The trace side lowers the acknowledge. The core side, on seeing it, writes
+   a sync beat and resumes.
+
+Size and timing
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Derivation
+   * - link
+     - 102.4 bits per core cycle
+     - 128 bits at 800 MHz
+   * - rated load
+     - 96 bits per core cycle
+     - four events of 24 bits
+   * - smallest packets
+     - 20 and 24 bits
+     - type, warp, one delta nibble, one or two address nibbles
+   * - queue entry
+     - 166 bits
+     - 160 bits of packet and a 6-bit length
+   * - output FIFO
+     - 128 beats
+     - 1.25 us of the link
+   * - state read to update
+     - about 600 ps
+     - 840 ps of logic per cycle, minus 240 ps of macro read with its 10%
+       derate
+
+The timing budgets, the floorplan and the clock trees are derived in the
+integration notes.
