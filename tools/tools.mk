@@ -1,0 +1,69 @@
+# synthesis, layout, simulation and equivalence tools
+
+SYNTH := gatesyn
+PNR := /usr/local/bin/laypnr
+SIM := poppy
+EQUIV := eqcheck
+
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# libraries, as the synthesis script reads them
+KIT_LIBS := $(foreach vt,LVT SLVT,\
+  $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+  $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+  $(KIT_LIB_DIR)/fakeregfile_64x64.lib \
+  $(KIT_LIB_DIR)/fakeregfile_128x64.lib
+
+# synthesis
+SYNTH_DIR := build/wte/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/wte.synth.v
+
+$(SYNTH_NETLIST): tools/synth.tcl $(SDC_FUNC) $(RTL_FILES)
+	@mkdir -p $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/stages
+	SYNTH_THREADS=$(THREADS) $(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(SDC_FUNC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
+	@grep -E 'FLOW-040|FLOW-046' $(SYNTH_DIR)/synth.log
+	@grep -E '^ +[0-9]+ +[0-9.]+ +cells$$' $(SYNTH_DIR)/wte.cells.rpt
+
+# equivalence
+# The checker refuses inputs behind a symbolic link or in its own folder, so it runs in the real
+# build folder with its inputs one level down. A netlist with scan loses scan_out on both sides.
+LEC_DIR = $(shell mkdir -p build && cd build && pwd -P)/wte/lec
+
+define run_lec
+rm -rf $(LEC_DIR) && mkdir -p $(LEC_DIR)/in \
+&& { $(SYNTH) ref --top wte $(addprefix --lib ,$(KIT_LIBS)) $(if $(filter 1,$(2)),--remove-port scan_out) \
+     --threads $(THREADS) --findings $(LEC_DIR)/in/wte.findings -o $(LEC_DIR)/in/wte.ref.v $(RTL_FILES) \
+     > $(LEC_DIR)/ref.log 2>&1 || { tail -30 $(LEC_DIR)/ref.log; false; }; } \
+&& python3 tools/lec_netlist.py $(1) $(LEC_DIR)/in/wte.netlist.v $(2) \
+&& { if [ -d $(SYNTH_DIR)/stages ]; then cp -r $(SYNTH_DIR)/stages $(LEC_DIR)/in/stages; else mkdir $(LEC_DIR)/in/stages; fi; } \
+&& sed -e "s|@LIBS@|$(subst $(eval) ,$(comma) ,$(foreach lib,$(KIT_LIBS),'$(lib)'))|" -e 's|@THREADS@|$(THREADS)|' \
+     tools/wte.lec.yaml > $(LEC_DIR)/wte.lec.yaml \
+&& cd $(LEC_DIR) && { $(EQUIV) --config wte.lec.yaml > eqcheck.out 2>&1; status=$$?; \
+     grep 'Verdict' eqcheck.out || tail -20 eqcheck.out; exit $$status; }
+endef
+comma := ,
+
+# wrapper and model test, four-state
+.PHONY: wrappers-sim
+wrappers-sim: $(WRAPPER_SOURCES)
+	@mkdir -p build/wte/wrappers
+	$(SIM) sim $(WRAPPER_SOURCES) --top wrappers_tb --seed 1 > build/wte/wrappers/sim.log 2>&1; status=$$?; \
+	  tail -3 build/wte/wrappers/sim.log; exit $$status
+
+# the test must fail on a state macro model that returns old data during a write
+WRAPPER_FAULT_SOURCES := $(filter-out models/fakeregfile_64x64.v,$(WRAPPER_SOURCES)) tests/cases/fakeregfile_64x64_read_first.v
+
+.PHONY: wrappers-fault
+wrappers-fault: $(WRAPPER_FAULT_SOURCES)
+	@mkdir -p build/wte/wrappers
+	@if $(SIM) sim $(WRAPPER_FAULT_SOURCES) --top wrappers_tb --seed 1 > build/wte/wrappers/fault.log 2>&1; then \
+	  echo "wrappers-fault: the wrong model passed"; exit 1; \
+	else grep -E '^FAIL|failed' build/wte/wrappers/fault.log; echo "wrappers-fault: the wrong model failed, as it must"; fi
