@@ -230,8 +230,10 @@ equal to 0x4 (type 0x4 in nibble 0, all other bits zero). Every other beat has
 - after every core reset, and after every trace reset, before any packet,
 - at every capture start, ahead of every packet still waiting in the queues
   and the tree,
-- when the number of beats written since the last sync beat reaches
-  ``SYNC_INTERVAL`` (4096 after reset, 0 turns periodic sync beats off).
+- once the number of beats written since the last sync beat reaches
+  ``SYNC_INTERVAL`` (4096 after reset, 0 turns periodic sync beats off). The
+  partly filled beat, if any, is padded and written first, so at most
+  ``SYNC_INTERVAL`` + 1 beats stand between two sync beats.
 
 A partly filled beat is padded with zero nibbles and written before a sync
 beat, after 16 core cycles without a new packet, and at the end of a flush. A

@@ -1,0 +1,157 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements alone, by working
+concrete cases through it. Each finding below shows a case that failed on the
+plan, how the specification answers it, and the bench run or layout run that
+covers it. Bench runs are named by their ``+test`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - An event could send up to three packets (atoms, address, mask) while a
+       queue drains one per cycle, so 64 warps returning on consecutive
+       cycles with pending atoms overflow a 4-entry queue.
+     - serious
+     - An event sends at most one packet, with atoms, address delta and mask
+       delta as optional fields (at most 160 bits).
+     - ``atoms``: every event flushes atoms at full rate on all SMs, zero
+       drops
+   * - R2
+     - A drop cleared the SM's whole synced vector. The 64 full packets that
+       follow exceed the link margin, the queue drops again, and about 79% of
+       packets are lost while the load lasts.
+     - serious
+     - Resync per warp. A drop clears only its warp's synced bit and kills
+       that warp's later packets already computed against the lost one.
+     - ``overflow``, ``core_reset``: a window with zero drops after each
+   * - R3
+     - A reset left a packet head in the offered beat whose tail was lost,
+       and a sync marker at an arbitrary bit offset could not be found.
+     - serious
+     - The sync marker is a whole beat with TLAST, written after padding,
+       first after every reset and capture start. A trace reset empties the
+       core side too.
+     - ``core_reset``, ``trace_reset``: decoded stream across each reset
+   * - R4
+     - A warp stayed synced across a capture stop, a cfg reset or a filter
+       gap, and its next packet was a delta against history the decoder
+       lacks.
+     - serious
+     - A filtered event sends its warp's pending atoms and clears its synced
+       bit. Every capture start clears the synced vectors.
+     - ``filters``, ``cfg_reset``
+   * - R5
+     - The flush walk used only idle cycles, which a full-rate load never
+       leaves, so software waiting for the flush hung.
+     - serious
+     - A flush stops the capture, and the walk then owns every read slot.
+     - ``flush``: flush while all four SMs send
+   * - R6
+     - Never-written state words were used as data, giving phantom history
+       and X on ``m_axis_tvalid`` in four-state simulation.
+     - serious
+     - A word read for an unsynced warp is treated as empty, and the walk
+       skips unsynced warps.
+     - four-state simulation from X memories, ``flush`` after reset with half
+       the warps active
+   * - R7
+     - The age vectors rotated on the current time, so an event just after a
+       half-range boundary sent a delta of 2^20 + 1 as 1.
+     - minor
+     - Rotate on the timestamp that travels down the pipeline.
+     - ``atoms``: directed case across a half-range boundary
+   * - R8
+     - The two FIFO macros stacked along the 109 um edge need about 70 um
+       against 54 um, and do not fit above lane 3's state pair.
+     - serious
+     - The FIFO macros are a face-to-face pair in the upper-right corner,
+       with the stream registers on the right edge below them.
+     - floorplan check in CI, placement picture
+   * - R9
+     - The core clock's insertion had no budget, and a gate level below the
+       leaves with the derate came near 340 ps against 350 ps.
+     - serious
+     - An insertion budget of 290 ps before derate by segment, SLVT clock
+       buffers, and clock gates in place of a tree level.
+     - clock insertion and skew script at every corner after the tree
+   * - R10
+     - Hold buffers on port inputs were not counted, and cfg to core
+       endpoints need about 50 ps each.
+     - minor
+     - Five classes in the hold-buffer report, and one core-side copy of the
+       cfg settings.
+     - hold-buffer report by class after routing
+   * - R11
+     - 174 by 109 um was the core at 54%, not the die, and the module sizes
+       were summed wrongly.
+     - minor
+     - The core is sized at 54% and the margins are added.
+     - floorplan check at RTL freeze
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - After one drop, the overflow marker took every freed queue slot, so an
+       SM at one packet per cycle kept dropping and sent only markers.
+     - serious
+     - After a drop, packets are dropped and counted until two entries are
+       free. The marker is then written together with the arriving packet.
+     - ``overflow``: one SM at one packet per cycle after a short stall
+   * - S2
+     - Full packets of about 112 bits sustained the overload. A capture
+       started at rated load settled at about 70% drops.
+     - serious
+     - Full packets are admitted only into an empty queue while the output
+       FIFO is at most half full, so synced warps keep their bandwidth.
+     - ``overflow``: capture started at rated load reaches zero drops
+   * - S3
+     - A synced warp that aged out sent a full packet and discarded its
+       pending atoms.
+     - serious
+     - A full packet of a synced warp carries its pending atoms (type 0x3).
+     - ``atoms``: ageing with pending atoms
+   * - S4
+     - The flush walk produced more bits per cycle than the root writes and
+       overran the queues, losing the atoms it was meant to save.
+     - serious
+     - The walk issues a read only when the queue has room for that packet
+       and for every walk packet in flight, and the done bit follows the
+       last beat.
+     - ``flush``: 16 atoms pending in every warp, TREADY low
+   * - S5
+     - A core reset cleared the write pointer, changing several Gray bits at
+       once, so the trace side could read a stale entry. A short reset could
+       also be missed between two trace edges.
+     - serious
+     - A four-phase handshake with a request whose reset value is active.
+       Neither pointer moves while the other side can sample it.
+     - ``core_reset``, ``trace_reset``: no stale beat, next beat a sync beat
+   * - S6
+     - An SM idle for a whole timestamp range kept its age vectors, and a
+       warp's next delta aliased by 2^20.
+     - serious
+     - The timestamp travels down the pipeline every cycle, and the vectors
+       rotate on each change of its top bit, outside the encoder's clock
+       gate.
+     - ``atoms``: idle lane over a whole range

@@ -1,0 +1,140 @@
+Test plan
+=========
+
+The top-level testbench ``wte_tb`` drives the four event ports, the shared
+timestamp, the AXI4-Lite slave and the AXI4-Stream ready of one ``wte``. It
+decodes every accepted beat and checks the stream against a reference model
+that replays the events the bench sent through the encoding rules. The model
+and the stream decoder form the package ``wte_ref_pkg`` and are written from
+the specification and the interface specification alone.
+
+Checking
+--------
+
+Each decoded packet is matched against the next packet that the model
+predicts for its warp. Packets of one SM must come in event order. Packets of
+different SMs may interleave in any order. The decoder also rebuilds each
+warp's address, mask and timestamp from the stream alone and compares them
+with the events.
+
+A predicted packet may be missing only where the specification allows a loss.
+This is the case when an overflow marker of that SM arrives between the warp's
+last packet and the current one, or when a reset may have discarded the
+packet. The warp's next packet must then be a full packet. The model clears
+the warps eight core cycles ahead of a reset, because events that close to it
+may still be in the lanes when it lands. Where no drop may occur, the drop
+counters must not move and nothing may be missing.
+
+At quiet points the bench drains the stream and reads the counters.
+``SMn_EVENTS`` must equal the events taken while the capture ran.
+``SMn_PACKETS`` must equal the decoded packets, ``SMn_DROPS`` must equal the
+sum of the marker counts, and ``BEATS`` must equal the accepted beats. Across
+a trace reset only events and drops are compared, because the discarded
+packets and beats were already counted.
+
+Settings that the lanes use are written while the bench holds its events off.
+Events resume in the third core cycle after the write response, the first
+cycle in which the specification fixes the outcome.
+
+Every run also checks the following:
+
+- the sync beat format and the periodic sync interval (at most
+  ``SYNC_INTERVAL`` beats and the padded partial beat between sync beats),
+- that an offered beat stays valid and unchanged until it is taken,
+- that ``smN_ev_ready`` and the AXI4-Lite ready outputs are low in their
+  domain's reset, and that ``smN_ev_ready`` is high outside it,
+- that ``m_axis_tvalid`` is low in trace reset and in the first cycle after it,
+- in the four-state simulator, that no control output is unknown after reset,
+- the reference model's own encoding of the specification's two packet
+  examples, and 400 random packets through the encoder and the decoder.
+
+Each run has a watchdog of 400 us of simulated time.
+
+Runs
+----
+
+Every run takes ``+test=NAME +seed=N``. The seed sets the bench's own random
+source, so a run repeats exactly in any simulator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Covers
+   * - ``workload``
+     - Sustained window of 4000 core cycles at four events per core cycle,
+       after every warp is synced. Packets average 22 to 24 bits and none is
+       dropped. An overload window of mask changes on every event then checks
+       one beat per trace cycle, with drops checked against markers and
+       counters. Prints the throughput figures and the simulated cycles.
+   * - ``reset_core``
+     - Core reset alone in mid-traffic with ``m_axis_tready`` low. The offered
+       beat stays, the next beat is a sync beat, and an event is offered in
+       the first cycle after the reset. Zero drops after the resync (review
+       R2, R3).
+   * - ``reset_trace``
+     - Trace reset alone in mid-traffic with ``m_axis_tready`` low.
+       ``m_axis_tvalid`` stays low, the first beat is a sync beat, drops while
+       the link is down are counted by markers, and there are zero drops after
+       the resync (review R2, R3).
+   * - ``reset_cfg``
+     - Cfg reset alone in mid-traffic with a read held on the port through
+       the reset. Registers return to their reset values, the capture stops,
+       counters keep counting, and the next capture start clears every warp
+       (review R4).
+   * - ``overflow``
+     - Capture start at rated load with every warp unsynced, which must reach
+       zero drops within 4000 cycles (case d). A 2 us stall of the stream at
+       full load, then a window with zero drops (review R2). One SM at one
+       packet per cycle after a short stall, which must stop dropping.
+   * - ``flush``
+     - Flush while all four SMs send at full rate, a flush with nothing
+       pending, and a capture start written during a walk (review R5). Every
+       warp of every SM with 15 pending atoms and the stream stalled. Here
+       ``FLUSH_DONE`` stays low while the walk cannot finish, no walk packet
+       is dropped, and at most a FIFO's worth of beats follow ``FLUSH_DONE``
+       (case c).
+   * - ``flush_reset``
+     - Flush after a core reset with half the warps active, so that the walk
+       meets warps whose state words were never written (review R6).
+   * - ``filter``
+     - ``WARP_MASK``, ``SM_ENABLE`` and the address range changed in
+       mid-traffic, with events exactly on, just below and just above both
+       bounds. Filtered events of synced warps send their pending atoms and
+       the warp's next packet is full. Capture stop and restart (review R4).
+   * - ``stalls``
+     - Random ``m_axis_tready`` at three duty cycles with a mixed load, and a
+       ``SYNC_INTERVAL`` of 16.
+   * - ``atoms``
+     - Every event flushes one atom, at full rate on all SMs, with zero drops
+       (review R1). A synced warp with pending atoms ages out and sends them
+       in its full packet (case a).
+   * - ``ages``
+     - Events just before, on and just after a half-range boundary, and
+       deltas of 2^20 - 1, 2^20 and 2^20 + 1 (review R7). An SM idle for a
+       whole timestamp range, then a warp it saw recently, which must send a
+       full packet (case b).
+   * - ``axil``
+     - Reset values, DECERR reads and writes on unmapped addresses, writes to
+       read-only registers, ``wstrb``, unused bits, address and data in either
+       order, a read and a write of one register in the same cycle, slow
+       ``bready`` and ``rready``, counter ``_LO`` and ``_HI`` while counting,
+       and ``COUNTER_CLEAR``.
+
+Readings of the specification
+-----------------------------
+
+The bench uses the following readings where the specification leaves a
+choice.
+
+- A full packet for a synced warp that has aged out with no pending atoms
+  has type 0x2, because an atom field holds 1 to 16 atoms.
+- An event sees the age vectors after the rotation of its own cycle, and its
+  packet then sets ``seen_current``.
+- A walk packet takes the current timestamp as the warp's ``last_ts``.
+- A waiting overflow marker is written alone when no packet arrives, so
+  every drop is reported once the stream is quiet.
+- At most 15 atoms can be pending, since the sixteenth sends an atom packet.
+  The flush case with every warp full of atoms therefore uses 15.
+- When ``SYNC_INTERVAL`` beats have been written, the partly filled beat is
+  padded and written, and the sync beat follows it.
