@@ -137,7 +137,13 @@ lane decides as follows, in this order.
      timestamp.
    - Otherwise no packet is sent and only the atoms change.
 
-Every packet of a warp sets its ``seen_current`` bit. The address delta is
+Every packet of a warp sets its ``seen_current`` bit.
+
+An atom packet that is not caused by an event's own atom (a filtered event's
+pending atoms, or a flush) is sent for a synced warp that may not be recent.
+Its timestamp delta could then alias, so such a warp sends a full packet with
+atoms instead, carrying ``last_addr``, ``last_mask`` and the current
+timestamp. The address delta is
 taken modulo 2^45 and read as a signed 45-bit number. The timestamp delta is
 the event's timestamp minus ``last_ts`` modulo 2^20.
 
@@ -232,8 +238,8 @@ equal to 0x4 (type 0x4 in nibble 0, all other bits zero). Every other beat has
   and the tree,
 - once the number of beats written since the last sync beat reaches
   ``SYNC_INTERVAL`` (4096 after reset, 0 turns periodic sync beats off). The
-  partly filled beat, if any, is padded and written first, so at most
-  ``SYNC_INTERVAL`` + 1 beats stand between two sync beats.
+  beats already being assembled are written first, the last of them padded,
+  so at most ``SYNC_INTERVAL`` + 3 beats stand between two sync beats.
 
 A partly filled beat is padded with zero nibbles and written before a sync
 beat, after 16 core cycles without a new packet, and at the end of a flush. A
@@ -257,16 +263,23 @@ to 8), one packet per entry. A packet is dropped only at its queue:
   dropped after this packet's event read the warp's ``synced`` bit (the packet
   was computed against state that the decoder never received).
 
-A dropped packet clears its warp's ``synced`` bit and adds one to the SM's
-dropped count and to its ``SMn_DROPS`` counter. A dropped full packet leaves
-its warp unsynced. While the dropped count is not zero, an overflow marker is
+A dropped packet adds one to the SM's dropped count and to its
+``SMn_DROPS`` counter. It also clears its warp's ``synced`` bit, unless it was
+dropped for the last reason above: such a packet was already lost with the
+earlier one, and the warp may meanwhile have been synced again by a newer full
+packet. A dropped full packet leaves its warp unsynced. A warp that sends in
+every cycle therefore loses at most the packets in flight behind the first
+drop and then resyncs with one full packet. While the dropped count is not zero, an overflow marker is
 waiting. It is written when at least two entries are free, together with the
 packet that arrives in that cycle, the marker first. Packets of one SM stay in
 order, and the marker stands between the last packet before the drops and the
 first one after them.
 
 Full packets are admitted only into an empty queue and while the output FIFO
-is at most half full. Delta packets of synced warps therefore keep their
+is at most half full. Syncing all 256 warps takes 256 full packets of 112
+bits. At the rated load the link leaves 6.4 bits per core cycle for them, so
+a capture started at the rated load stops dropping after about 4,500 core
+cycles, and sooner at a lighter load. Delta packets of synced warps therefore keep their
 bandwidth while the unsynced warps resynchronize, and the set of unsynced
 warps shrinks whenever the packets average less than the link.
 
@@ -310,13 +323,15 @@ after the write's response.
 A flush (``CTRL.FLUSH``) stops the capture and walks the 64 warps of each SM.
 Once the capture is stopped every read slot of the state macros is free. For
 every synced warp with pending atoms the walk sends an atom packet with the
-current timestamp and clears the atoms in the state word. The walk skips
+current timestamp, clears the atoms in the state word and sets ``last_ts`` to
+that timestamp. The walk skips
 unsynced warps and leaves ``synced`` as it is. It issues a read only when the
 SM's queue has room for that packet and for every walk packet still in the
 pipeline, so a flush never drops a packet. When every lane's walk is done and
 the queues, nodes and root are empty, the root pads and writes the last beat
-and ``STATUS.FLUSH_DONE`` is set. A flush takes about 70 core cycles when the
-stream is not stalled. A capture start written during a walk takes effect
+and ``STATUS.FLUSH_DONE`` is set. With atoms pending in most warps, a flush takes about 115 core cycles at a
+queue depth of 4 (about 70 at a depth of 8) when the stream is not stalled,
+because the walk waits for queue entries. A capture start written during a walk takes effect
 when the walk ends.
 
 Clocks and modes
@@ -343,9 +358,11 @@ Clocks and modes
 
 Paths between ``cfg_clk`` and ``core_clk`` are single-cycle paths of the core
 clock with no exception. A cfg-domain pulse reaches the core domain as a
-toggle. The only crossings into or out of the trace domain are the FIFO
-pointers and the reset handshake signals, each through a two-flop
-synchronizer, bounded at 1.0 ns.
+toggle. The only signals that cross into or out of the trace domain through
+synchronizers are the FIFO pointers and the reset handshake levels, each
+through two flip-flops and bounded at 1.0 ns. The FIFO's data, in the macros
+and in the TLAST flag array, is read only behind the synchronized write
+pointer.
 
 In mode ``func``, ``scan_mode`` and ``scan_en`` are 0. In mode ``shift`` both
 are 1, ``scan_clk`` clocks every flip-flop through a clock mux at each
@@ -385,6 +402,10 @@ in reset.
        ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low
        during the reset. The core domain is not reset. The next capture start
        clears every ``synced`` vector.
+
+After either a core or a trace reset the link is down until the FIFO
+handshake completes. A warp whose full packet was built while the link was
+down may send one more full packet once it is back.
 
 FIFO reset handshake
 ~~~~~~~~~~~~~~~~~~~~
