@@ -53,7 +53,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top $top {*}$sources
+# queue depth trials
+set parameters {}
+if {[info exists env(QUEUE_DEPTH)]} { lappend parameters -parameter QUEUE_DEPTH=$env(QUEUE_DEPTH) }
+
+read_rtl -top $top {*}$parameters {*}$sources
 
 # clock cells
 # Clock gates that are always enabled in some mode and the clock muxes must survive as placed cells.
