@@ -1,0 +1,119 @@
+# layout stages
+# PNR is set by the tools include, and the picture and the checks use the open tools
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+OPENROAD ?= openroad
+SYNTH_NETLIST ?= build/wte/synth/wte.synth.v
+SDC_FUNC ?= constraints/wte_func.sdc
+SDC_SHIFT ?= constraints/wte_shift.sdc
+PNR_DIR ?= build/wte/pnr
+
+FLOW_COMMON := flow/settings.tcl flow/load.tcl $(SDC_FUNC)
+PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(SYNTH_NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) RESULTS_DIR=$(PNR_DIR)
+
+define run_stage
+	@mkdir -p $(PNR_DIR)/logs
+	$(PNR_ENV) $(2) $(PNR) -exit $(1) > $(PNR_DIR)/logs/$(notdir $@).log 2>&1 \
+	  || (tail -30 $(PNR_DIR)/logs/$(notdir $@).log; exit 1)
+endef
+
+$(PNR_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(FLOW_COMMON)
+	$(call run_stage,flow/floorplan.tcl)
+	@grep '^floorplan:' $(PNR_DIR)/logs/1_floorplan.odb.log
+
+$(PNR_DIR)/2_pdn.odb: $(PNR_DIR)/1_floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
+	$(call run_stage,flow/pdn.tcl)
+
+$(PNR_DIR)/3_scan.odb: $(PNR_DIR)/2_pdn.odb flow/scan_swap.tcl $(FLOW_COMMON)
+	$(call run_stage,flow/scan_swap.tcl)
+	@grep '^scan:' $(PNR_DIR)/logs/3_scan.odb.log | grep -v kept
+
+$(PNR_DIR)/4_place.odb: $(PNR_DIR)/3_scan.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
+	$(call run_stage,flow/place.tcl)
+
+$(PNR_DIR)/5_cts.odb: $(PNR_DIR)/4_place.odb flow/cts.tcl $(FLOW_COMMON) $(SDC_SHIFT)
+	$(call run_stage,flow/cts.tcl)
+	@grep '^cts:' $(PNR_DIR)/logs/5_cts.odb.log | grep -v buffered
+
+$(PNR_DIR)/6_final.odb: $(PNR_DIR)/5_cts.odb flow/route.tcl $(FLOW_COMMON) $(SDC_SHIFT)
+	$(call run_stage,flow/route.tcl)
+	@grep '^route:' $(PNR_DIR)/logs/6_final.odb.log
+
+$(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.odb flow/gds.py
+	PLATFORM_DIR=$(PLATFORM_DIR) GDS_DEF=$(PNR_DIR)/6_final.def GDS_OUT=$@ \
+	  klayout -zz -r flow/gds.py > $(PNR_DIR)/logs/6_final.gds.log 2>&1 || (tail -30 $(PNR_DIR)/logs/6_final.gds.log; exit 1)
+	@grep '^gds:' $(PNR_DIR)/logs/6_final.gds.log
+
+$(PNR_DIR)/4_place.rpt: $(PNR_DIR)/4_place.odb flow/report.tcl
+	$(call run_stage,flow/report.tcl,REPORT_STAGE=4_place)
+	@cat $@
+
+$(PNR_DIR)/%.png: $(PNR_DIR)/%.odb flow/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(PNR_DIR)/$*.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_init flow/picture.tcl > $(PNR_DIR)/logs/$*.picture.log 2>&1
+
+.PHONY: floorplan pdn scan place place-report place-picture cts route gds pictures check-floorplan check-floorplan-cases check-clocks check-clocks-cases gds-cases
+floorplan: $(PNR_DIR)/1_floorplan.odb
+pdn: $(PNR_DIR)/2_pdn.odb
+scan: $(PNR_DIR)/3_scan.odb
+place: $(PNR_DIR)/4_place.odb
+place-report: $(PNR_DIR)/4_place.rpt
+place-picture: $(PNR_DIR)/4_place.png
+cts: $(PNR_DIR)/5_cts.odb
+route: $(PNR_DIR)/6_final.odb
+gds: $(PNR_DIR)/6_final.gds
+pictures: $(PNR_DIR)/4_place.png $(PNR_DIR)/5_cts.png $(PNR_DIR)/6_final.png
+
+CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR)
+
+check-floorplan: $(PNR_DIR)/4_place.odb scripts/check_floorplan.tcl
+	$(CHECK_ENV) CHECK_STAGE=floorplan CHECK_DEF=$(PNR_DIR)/3_scan.def $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl \
+	  > $(PNR_DIR)/logs/check_floorplan.floorplan.log 2>&1 || (grep -v '^\[INFO' $(PNR_DIR)/logs/check_floorplan.floorplan.log; exit 1)
+	@grep '^ok\|^note\|^check_floorplan' $(PNR_DIR)/logs/check_floorplan.floorplan.log
+	$(CHECK_ENV) CHECK_STAGE=placed CHECK_DEF=$(PNR_DIR)/4_place.def $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl \
+	  > $(PNR_DIR)/logs/check_floorplan.placed.log 2>&1 || (grep -v '^\[INFO' $(PNR_DIR)/logs/check_floorplan.placed.log; exit 1)
+	@grep '^ok\|^note\|^check_floorplan' $(PNR_DIR)/logs/check_floorplan.placed.log
+
+check-clocks: $(PNR_DIR)/6_final.odb scripts/check_clocks.tcl
+	$(PNR_ENV) CHECK_ODB=$(PNR_DIR)/6_final.odb $(PNR) -exit scripts/check_clocks.tcl > $(PNR_DIR)/logs/check_clocks.log 2>&1 \
+	  || (grep '^FAIL\|^clock:\|rror' $(PNR_DIR)/logs/check_clocks.log; exit 1)
+	@grep '^clock:\|^check_clocks' $(PNR_DIR)/logs/check_clocks.log
+
+check-clocks-cases: $(PNR_DIR)/5_cts.odb scripts/check_clocks.tcl
+	@for case in tests/cases/check_clocks/*.tcl; do \
+	  name=$$(basename $$case .tcl); \
+	  expected=$$(sed -n 's/^# expect: //p' $$case); \
+	  log=$(PNR_DIR)/logs/check_clocks.$$name.log; \
+	  if $(PNR_ENV) CHECK_ODB=$(PNR_DIR)/5_cts.odb CHECK_CASE=$$case $(PNR) -exit scripts/check_clocks.tcl > $$log 2>&1; then \
+	    echo "case $$name: the check passed a known fault"; exit 1; \
+	  fi; \
+	  if ! grep -qE "^FAIL: .*$$expected" $$log; then \
+	    echo "case $$name: the check failed without '$$expected'"; grep '^FAIL\|rror' $$log; exit 1; \
+	  fi; \
+	  echo "case $$name: failed as expected"; \
+	done
+
+# a layout without signal routing must fail the GDS check
+gds-cases: flow/gds.py tests/cases/gds/unrouted.def
+	@if PLATFORM_DIR=$(PLATFORM_DIR) GDS_DEF=tests/cases/gds/unrouted.def GDS_OUT=$(PNR_DIR)/unrouted.gds \
+	    klayout -zz -r flow/gds.py > $(PNR_DIR)/logs/gds.unrouted.log 2>&1; then \
+	  echo "case unrouted: the check passed a layout without routing"; exit 1; \
+	fi
+	@grep -q '^gds: FAIL no signal vias' $(PNR_DIR)/logs/gds.unrouted.log && echo "case unrouted: failed as expected"
+
+# each known fault must fail the check with its own message
+check-floorplan-cases: $(PNR_DIR)/4_place.odb scripts/check_floorplan.tcl
+	@for case in tests/cases/check_floorplan/*.tcl; do \
+	  name=$$(basename $$case .tcl); \
+	  expected=$$(sed -n 's/^# expect: //p' $$case); \
+	  log=$(PNR_DIR)/logs/check_floorplan.$$name.log; \
+	  if $(CHECK_ENV) CHECK_STAGE=placed CHECK_DEF=$(PNR_DIR)/4_place.def CHECK_CASE=$$case \
+	      $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl > $$log 2>&1; then \
+	    echo "case $$name: the check passed a known fault"; exit 1; \
+	  fi; \
+	  if ! grep -qE "^FAIL: .*$$expected" $$log; then \
+	    echo "case $$name: the check failed without '$$expected'"; grep '^FAIL\|rror' $$log; exit 1; \
+	  fi; \
+	  echo "case $$name: failed as expected"; \
+	done
