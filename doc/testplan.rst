@@ -70,50 +70,49 @@ source, so a run repeats exactly in any simulator.
    * - ``reset_core``
      - Core reset alone in mid-traffic with ``m_axis_tready`` low. The offered
        beat stays, the next beat is a sync beat, and an event is offered in
-       the first cycle after the reset. Zero drops after the resync (review
-       R2, R3).
+       the first cycle after the reset. Zero drops after the resync (design
+       review R2, R3).
    * - ``reset_trace``
      - Trace reset alone in mid-traffic with ``m_axis_tready`` low.
        ``m_axis_tvalid`` stays low, the first beat is a sync beat, drops while
        the link is down are counted by markers, and there are zero drops after
-       the resync (review R2, R3).
+       the resync (design review R2, R3).
    * - ``reset_cfg``
      - Cfg reset alone in mid-traffic with a read held on the port through
        the reset. Registers return to their reset values, the capture stops,
        counters keep counting, and the next capture start clears every warp
-       (review R4).
+       (design review R4).
    * - ``overflow``
      - Capture start at rated load with every warp unsynced, which must reach
-       zero drops within 4000 cycles (case d). A 2 us stall of the stream at
-       full load, then a window with zero drops (review R2). One SM at one
+       zero drops within 4000 cycles. A 2 us stall of the stream at
+       full load, then a window with zero drops (design review R2). One SM at one
        packet per cycle after a short stall, which must stop dropping.
    * - ``flush``
      - Flush while all four SMs send at full rate, a flush with nothing
-       pending, and a capture start written during a walk (review R5). Every
+       pending, and a capture start written during a walk (design review R5). Every
        warp of every SM with 15 pending atoms and the stream stalled. Here
        ``FLUSH_DONE`` stays low while the walk cannot finish, no walk packet
-       is dropped, and at most a FIFO's worth of beats follow ``FLUSH_DONE``
-       (case c).
+       is dropped, and at most a FIFO's worth of beats follow ``FLUSH_DONE``.
    * - ``flush_reset``
      - Flush after a core reset with half the warps active, so that the walk
-       meets warps whose state words were never written (review R6).
+       meets warps whose state words were never written (design review R6).
    * - ``filter``
      - ``WARP_MASK``, ``SM_ENABLE`` and the address range changed in
        mid-traffic, with events exactly on, just below and just above both
        bounds. Filtered events of synced warps send their pending atoms and
-       the warp's next packet is full. Capture stop and restart (review R4).
+       the warp's next packet is full. Capture stop and restart (design review R4).
    * - ``stalls``
      - Random ``m_axis_tready`` at three duty cycles with a mixed load, and a
        ``SYNC_INTERVAL`` of 16.
    * - ``atoms``
      - Every event flushes one atom, at full rate on all SMs, with zero drops
-       (review R1). A synced warp with pending atoms ages out and sends them
-       in its full packet (case a).
+       (design review R1). A synced warp with pending atoms ages out and sends them
+       in its full packet.
    * - ``ages``
      - Events just before, on and just after a half-range boundary, and
-       deltas of 2^20 - 1, 2^20 and 2^20 + 1 (review R7). An SM idle for a
+       deltas of 2^20 - 1, 2^20 and 2^20 + 1 (design review R7). An SM idle for a
        whole timestamp range, then a warp it saw recently, which must send a
-       full packet (case b).
+       full packet.
    * - ``axil``
      - Reset values, DECERR reads and writes on unmapped addresses, writes to
        read-only registers, ``wstrb``, unused bits, address and data in either

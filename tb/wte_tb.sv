@@ -1,0 +1,1792 @@
+`timescale 1ns/1ps
+
+module wte_tb;
+  import wte_ref_pkg::*;
+
+  typedef struct {
+    bit        valid;
+    bit [5:0]  warp;
+    bit [44:0] pc;
+    bit [31:0] mask;
+    bit [2:0]  kind;
+    bit        taken;
+    bit [44:0] target;
+  } sm_event_t;
+
+  typedef struct {
+    bit        set_ts;
+    bit [19:0] ts;
+    sm_event_t ev[4];
+  } step_t;
+
+  typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM} ready_mode_e;
+
+  localparam bit [11:0] ADDR_ID = 12'h000;
+  localparam bit [11:0] ADDR_CTRL = 12'h004;
+  localparam bit [11:0] ADDR_STATUS = 12'h008;
+  localparam bit [11:0] ADDR_SM_ENABLE = 12'h00C;
+  localparam bit [11:0] ADDR_WARP_MASK_LO = 12'h010;
+  localparam bit [11:0] ADDR_WARP_MASK_HI = 12'h014;
+  localparam bit [11:0] ADDR_ADDR_LOW_LO = 12'h018;
+  localparam bit [11:0] ADDR_ADDR_LOW_HI = 12'h01C;
+  localparam bit [11:0] ADDR_ADDR_HIGH_LO = 12'h020;
+  localparam bit [11:0] ADDR_ADDR_HIGH_HI = 12'h024;
+  localparam bit [11:0] ADDR_SYNC_INTERVAL = 12'h028;
+  localparam bit [11:0] ADDR_COUNTER_CLEAR = 12'h02C;
+  localparam bit [11:0] ADDR_BEATS_LO = 12'h040;
+
+  localparam bit [1:0] OKAY = 2'b00;
+  localparam bit [1:0] DECERR = 2'b11;
+
+  // clocks and resets
+
+  real period_ns = 1.0;
+  logic core_clk = 0;
+  logic cfg_clk = 0;
+  logic trace_clk = 0;
+  logic scan_clk = 0;
+  logic core_rst_n = 0;
+  logic cfg_rst_n = 0;
+  logic trace_rst_n = 0;
+  bit   clocks_running = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    wait (clocks_running);
+    forever begin
+      core_clk = 1;
+      cfg_clk = ~cfg_clk;
+      #(period_ns / 2.0);
+      core_clk = 0;
+      #(period_ns / 2.0);
+    end
+  end
+
+  // the trace clock keeps its own phase against the core clock
+  initial begin
+    wait (clocks_running);
+    #(period_ns * 0.37);
+    forever begin
+      trace_clk = 1;
+      #(period_ns * 0.625);
+      trace_clk = 0;
+      #(period_ns * 0.625);
+    end
+  end
+
+  // design
+
+  logic        ev_valid [4];
+  logic        ev_ready [4];
+  logic [5:0]  ev_warp [4];
+  logic [44:0] ev_pc [4];
+  logic [31:0] ev_mask [4];
+  logic [2:0]  ev_kind [4];
+  logic        ev_taken [4];
+  logic [44:0] ev_target [4];
+  logic [19:0] sm_timestamp = 0;
+
+  logic [127:0] m_axis_tdata;
+  logic         m_axis_tvalid;
+  logic         m_axis_tlast;
+  logic         m_axis_tready = 0;
+
+  logic [11:0] s_axil_awaddr = 0;
+  logic        s_axil_awvalid = 0;
+  logic        s_axil_awready;
+  logic [31:0] s_axil_wdata = 0;
+  logic [3:0]  s_axil_wstrb = 0;
+  logic        s_axil_wvalid = 0;
+  logic        s_axil_wready;
+  logic [1:0]  s_axil_bresp;
+  logic        s_axil_bvalid;
+  logic        s_axil_bready = 1;
+  logic [11:0] s_axil_araddr = 0;
+  logic        s_axil_arvalid = 0;
+  logic        s_axil_arready;
+  logic [31:0] s_axil_rdata;
+  logic [1:0]  s_axil_rresp;
+  logic        s_axil_rvalid;
+  logic        s_axil_rready = 1;
+
+  logic        scan_mode = 0;
+  logic        scan_en = 0;
+  logic [15:0] scan_in = 0;
+  logic [15:0] scan_out;
+
+  initial
+    for (int s = 0; s < 4; s++) begin
+      ev_valid[s] = 0;
+      ev_warp[s] = 0;
+      ev_pc[s] = 0;
+      ev_mask[s] = 0;
+      ev_kind[s] = 0;
+      ev_taken[s] = 0;
+      ev_target[s] = 0;
+    end
+
+  wte dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .cfg_clk        (cfg_clk),
+    .cfg_rst_n      (cfg_rst_n),
+    .trace_clk      (trace_clk),
+    .trace_rst_n    (trace_rst_n),
+    .scan_clk       (scan_clk),
+    .scan_mode      (scan_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .sm0_ev_valid   (ev_valid[0]),
+    .sm0_ev_ready   (ev_ready[0]),
+    .sm0_ev_warp    (ev_warp[0]),
+    .sm0_ev_pc      (ev_pc[0]),
+    .sm0_ev_mask    (ev_mask[0]),
+    .sm0_ev_kind    (ev_kind[0]),
+    .sm0_ev_taken   (ev_taken[0]),
+    .sm0_ev_target  (ev_target[0]),
+    .sm1_ev_valid   (ev_valid[1]),
+    .sm1_ev_ready   (ev_ready[1]),
+    .sm1_ev_warp    (ev_warp[1]),
+    .sm1_ev_pc      (ev_pc[1]),
+    .sm1_ev_mask    (ev_mask[1]),
+    .sm1_ev_kind    (ev_kind[1]),
+    .sm1_ev_taken   (ev_taken[1]),
+    .sm1_ev_target  (ev_target[1]),
+    .sm2_ev_valid   (ev_valid[2]),
+    .sm2_ev_ready   (ev_ready[2]),
+    .sm2_ev_warp    (ev_warp[2]),
+    .sm2_ev_pc      (ev_pc[2]),
+    .sm2_ev_mask    (ev_mask[2]),
+    .sm2_ev_kind    (ev_kind[2]),
+    .sm2_ev_taken   (ev_taken[2]),
+    .sm2_ev_target  (ev_target[2]),
+    .sm3_ev_valid   (ev_valid[3]),
+    .sm3_ev_ready   (ev_ready[3]),
+    .sm3_ev_warp    (ev_warp[3]),
+    .sm3_ev_pc      (ev_pc[3]),
+    .sm3_ev_mask    (ev_mask[3]),
+    .sm3_ev_kind    (ev_kind[3]),
+    .sm3_ev_taken   (ev_taken[3]),
+    .sm3_ev_target  (ev_target[3]),
+    .sm_timestamp   (sm_timestamp),
+    .m_axis_tdata   (m_axis_tdata),
+    .m_axis_tvalid  (m_axis_tvalid),
+    .m_axis_tlast   (m_axis_tlast),
+    .m_axis_tready  (m_axis_tready),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready)
+  );
+
+  // run state
+
+  string         test_name = "workload";
+  int            seed = 1;
+  trace_checker  scoreboard;
+  random_source  rng;
+  random_source  ready_rng;
+  int            bench_errors = 0;
+
+  longint      cycle = 0;
+  longint      rotation = 0;
+  bit [19:0]   ts_previous = 0;
+  bit [19:0]   ts_value = 0;
+  int          ts_period = 4;
+  int          ts_step = 1;
+
+  bit          paused = 1;
+  step_t       plan[$];
+  int          gen_rate [4];
+  int          gen_first_warp [4];
+  int          gen_warps [4];
+  int          gen_direct = 0;
+  int          gen_mask_change = 0;
+  int          gen_mask_nibbles = 8;
+  int          gen_small = 64;
+  int          gen_far = 31;
+  int          warp_order [4][$];
+  bit [44:0]   cur_addr [4][64];
+  bit [31:0]   cur_mask [4][64];
+
+  bit          reg_enable = 0;
+  bit          reg_addr_filter = 0;
+  bit [3:0]    reg_sm_enable = 4'hF;
+  bit [63:0]   reg_warp_mask = '1;
+  bit [44:0]   reg_addr_low = 0;
+  bit [44:0]   reg_addr_high = '1;
+
+  longint      events_taken [4];
+  longint      events_recorded [4];
+  longint      events_rejected = 0;
+  longint      window_start = -1;
+  longint      window_stop = -1;
+  longint      window_events = 0;
+
+  ready_mode_e ready_mode = READY_HIGH;
+  int          ready_chance = 192;
+  longint      trace_cycles = 0;
+  longint      beats_accepted = 0;
+  bit          beat_window = 0;
+  longint      beat_window_beats = 0;
+  longint      beat_window_cycles = 0;
+  bit          sync_after_offered = 0;
+  bit          previous_tvalid = 0;
+  bit          previous_tready = 0;
+  bit          previous_tlast = 0;
+  bit [127:0]  previous_tdata = 0;
+  longint      last_beat_cycle = 0;
+
+  int          core_reset_cycles = 0;
+  int          core_run_cycles = 0;
+  bit          ready_seen [4];
+  int          trace_reset_cycles = 0;
+  int          trace_run_cycles = 0;
+  int          cfg_reset_cycles = 0;
+  int          cfg_run_cycles = 0;
+  longint      response_cycle = 0;
+
+  // events this many cycles ahead of a reset may still be in the lanes when it
+  // lands, so the model clears the warps ahead of them and lets them be lost
+  int          reset_reach = 8;
+
+  function automatic void error(string text);
+    bench_errors++;
+    if (bench_errors <= 20)
+      $display("BENCH FAIL %s (cycle %0d)", text, cycle);
+  endfunction
+
+  function automatic int total_errors();
+    return bench_errors + scoreboard.errors;
+  endfunction
+
+  // event generator
+
+  function automatic void init_generator();
+    for (int s = 0; s < 4; s++) begin
+      gen_rate[s] = 0;
+      gen_first_warp[s] = 0;
+      gen_warps[s] = 16;
+      events_taken[s] = 0;
+      events_recorded[s] = 0;
+      ready_seen[s] = 0;
+      for (int w = 0; w < 64; w++) begin
+        cur_addr[s][w] = (45'(s * 64 + w) << 28) ^ 45'h1A00_0000_0000 ^ 45'(rng.below(4096) * 16);
+        cur_mask[s][w] = rng.chance(128) ? 32'hFFFF_FFFF : 32'(rng.next()) | 32'h1;
+      end
+    end
+  endfunction
+
+  function automatic bit [31:0] changed_mask(bit [31:0] mask);
+    int nibble = rng.below(gen_mask_nibbles);
+    bit [3:0] flip = 4'(rng.range(1, 15));
+    return mask ^ (32'(flip) << (4 * nibble));
+  endfunction
+
+  function automatic sm_event_t make_direct(int s, int w, bit taken);
+    sm_event_t ev;
+    ev.valid = 1;
+    ev.warp = 6'(w);
+    ev.kind = rng.chance(32) ? 3'(rng.range(5, 7)) : 3'(rng.below(2));
+    ev.taken = taken;
+    ev.pc = cur_addr[s][w] + 45'(4 * rng.range(1, 4));
+    ev.target = ev.pc + 45'(4 * rng.range(1, 16));
+    cur_addr[s][w] = taken ? ev.target : ev.pc;
+    ev.mask = cur_mask[s][w];
+    return ev;
+  endfunction
+
+  function automatic sm_event_t make_indirect(int s, int w, int distance);
+    sm_event_t ev;
+    ev.valid = 1;
+    ev.warp = 6'(w);
+    ev.kind = rng.chance(160) ? 3'd4 : 3'(rng.range(2, 3));
+    ev.taken = rng.chance(128);
+    ev.pc = cur_addr[s][w];
+    ev.target = cur_addr[s][w] + 45'(distance);
+    cur_addr[s][w] = ev.target;
+    ev.mask = cur_mask[s][w];
+    return ev;
+  endfunction
+
+  function automatic sm_event_t make_event(int s, int w);
+    sm_event_t ev;
+    if (rng.chance(gen_direct))
+      ev = make_direct(s, w, rng.chance(128));
+    else
+      ev = make_indirect(s, w, rng.chance(gen_small) ? rng.range(1, 3) : rng.range(4, gen_far));
+    if (rng.chance(gen_mask_change)) begin
+      cur_mask[s][w] = changed_mask(cur_mask[s][w]);
+      ev.mask = cur_mask[s][w];
+    end
+    return ev;
+  endfunction
+
+  function automatic int next_warp(int s);
+    if (warp_order[s].size() == 0) begin
+      int list[$];
+      for (int i = 0; i < gen_warps[s]; i++)
+        list.push_back(gen_first_warp[s] + i);
+      while (list.size() > 0) begin
+        int k = rng.below(list.size());
+        warp_order[s].push_back(list[k]);
+        list.delete(k);
+      end
+    end
+    return warp_order[s].pop_front();
+  endfunction
+
+  function automatic step_t idle_step();
+    step_t st;
+    st.set_ts = 0;
+    st.ts = 0;
+    for (int s = 0; s < 4; s++) begin
+      st.ev[s].valid = 0;
+      st.ev[s].warp = 0;
+      st.ev[s].pc = 0;
+      st.ev[s].mask = 0;
+      st.ev[s].kind = 0;
+      st.ev[s].taken = 0;
+      st.ev[s].target = 0;
+    end
+    return st;
+  endfunction
+
+  function automatic step_t generate_step();
+    step_t st = idle_step();
+    for (int s = 0; s < 4; s++)
+      if (gen_rate[s] > 0 && rng.chance(gen_rate[s]))
+        st.ev[s] = make_event(s, next_warp(s));
+    return st;
+  endfunction
+
+  function automatic bit filter_pass(int s, sm_event_t ev);
+    if (!reg_sm_enable[s] || !reg_warp_mask[ev.warp])
+      return 0;
+    if (reg_addr_filter && (ev.pc < reg_addr_low || ev.pc > reg_addr_high))
+      return 0;
+    return 1;
+  endfunction
+
+  function automatic void take_event(int s, longint taken_at, bit [19:0] ts, sm_event_t ev);
+    item_t it;
+    events_taken[s]++;
+    if (!reg_enable) begin
+      events_rejected++;
+      return;
+    end
+    events_recorded[s]++;
+    if (taken_at >= window_start && taken_at < window_stop)
+      window_events++;
+    it = empty_item();
+    it.cycle = taken_at;
+    it.rotation = rotation;
+    it.ts = ts;
+    it.pass = filter_pass(s, ev);
+    it.branch = ev.kind;
+    it.taken = ev.taken;
+    it.pc = ev.pc;
+    it.target = ev.target;
+    it.mask = ev.mask;
+    scoreboard.add_event(s, int'(ev.warp), it);
+  endfunction
+
+  // ports are driven and sampled at the falling edge before the rising edge
+  // that takes them, which leaves no race in any simulator
+
+  always @(posedge core_clk)
+    cycle++;
+
+  always @(negedge core_clk) begin
+    step_t st;
+    longint taken_at;
+    taken_at = cycle + 1;
+
+    if (core_rst_n === 1'b0) begin
+      core_reset_cycles++;
+      core_run_cycles = 0;
+    end else begin
+      core_reset_cycles = 0;
+      core_run_cycles++;
+    end
+    for (int s = 0; s < 4; s++) begin
+      if (core_reset_cycles >= 4 && ev_ready[s] !== 1'b0)
+        error($sformatf("sm%0d_ev_ready is %b during core reset", s, ev_ready[s]));
+      if (core_reset_cycles > 0)
+        ready_seen[s] = 0;
+      else if (ev_ready[s] === 1'b1)
+        ready_seen[s] = 1;
+      else if (ready_seen[s] || core_run_cycles > 8)
+        error($sformatf("sm%0d_ev_ready is %b out of reset", s, ev_ready[s]));
+    end
+
+    st = idle_step();
+    if (!paused) begin
+      if (plan.size() > 0)
+        st = plan.pop_front();
+      else
+        st = generate_step();
+    end
+    if (st.set_ts) begin
+      if (20'(st.ts - ts_value) >= 20'h8_0000)
+        error("plan steps the timestamp by half its range or more");
+      ts_value = st.ts;
+    end else if (ts_period > 0 && taken_at % ts_period == 0) begin
+      ts_value = ts_value + 20'(ts_step);
+    end
+    if (ts_value[19] != ts_previous[19])
+      rotation++;
+    ts_previous = ts_value;
+    scoreboard.current_ts = ts_value;
+
+    sm_timestamp = ts_value;
+    for (int s = 0; s < 4; s++) begin
+      ev_valid[s] = st.ev[s].valid;
+      ev_warp[s] = st.ev[s].warp;
+      ev_pc[s] = st.ev[s].pc;
+      ev_mask[s] = st.ev[s].mask;
+      ev_kind[s] = st.ev[s].kind;
+      ev_taken[s] = st.ev[s].taken;
+      ev_target[s] = st.ev[s].target;
+      if (st.ev[s].valid && ev_ready[s] === 1'b1)
+        take_event(s, taken_at, ts_value, st.ev[s]);
+    end
+  end
+
+  // trace domain
+
+  always @(negedge trace_clk) begin
+    bit accept;
+    trace_cycles++;
+    if (trace_rst_n === 1'b0) begin
+      trace_reset_cycles++;
+      trace_run_cycles = 0;
+    end else begin
+      trace_reset_cycles = 0;
+      trace_run_cycles++;
+    end
+
+    if ((trace_reset_cycles >= 4 || trace_run_cycles == 1) && m_axis_tvalid !== 1'b0)
+      error($sformatf("m_axis_tvalid is %b in trace reset or the cycle after it", m_axis_tvalid));
+    if (trace_run_cycles > 4 && $isunknown({m_axis_tvalid, m_axis_tlast}))
+      error($sformatf("m_axis_tvalid %b, m_axis_tlast %b after trace reset", m_axis_tvalid, m_axis_tlast));
+
+    if (previous_tvalid && !previous_tready && trace_rst_n === 1'b1 && trace_run_cycles > 1) begin
+      if (m_axis_tvalid !== 1'b1)
+        error("offered beat withdrawn");
+      else if (m_axis_tdata !== previous_tdata || m_axis_tlast !== previous_tlast)
+        error("offered beat changed before it was taken");
+    end
+
+    case (ready_mode)
+      READY_HIGH: m_axis_tready = 1;
+      READY_LOW: m_axis_tready = 0;
+      default: m_axis_tready = ready_rng.chance(ready_chance);
+    endcase
+
+    accept = m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1;
+    if (accept) begin
+      beats_accepted++;
+      last_beat_cycle = cycle;
+      if ($isunknown(m_axis_tdata))
+        error("unknown bits in an accepted beat");
+      scoreboard.push_beat(m_axis_tdata, m_axis_tlast);
+      if (sync_after_offered) begin
+        sync_after_offered = 0;
+        scoreboard.expect_sync = 1;
+      end
+    end
+    if (beat_window) begin
+      beat_window_cycles++;
+      if (accept)
+        beat_window_beats++;
+    end
+
+    previous_tvalid = m_axis_tvalid === 1'b1;
+    previous_tready = m_axis_tready === 1'b1;
+    previous_tlast = m_axis_tlast;
+    previous_tdata = m_axis_tdata;
+  end
+
+  // cfg domain
+
+  // the core falling edge with cfg_clk low comes just before a cfg rising edge
+  task automatic cfg_tick();
+    do
+      @(negedge core_clk);
+    while (cfg_clk !== 1'b0);
+  endtask
+
+  always @(negedge core_clk) if (cfg_clk === 1'b0) begin
+    if (cfg_rst_n === 1'b0) begin
+      cfg_reset_cycles++;
+      cfg_run_cycles = 0;
+    end else begin
+      cfg_reset_cycles = 0;
+      cfg_run_cycles++;
+    end
+    if (cfg_reset_cycles >= 4 && {s_axil_awready, s_axil_wready, s_axil_arready} !== 3'b000)
+      error($sformatf("AXI4-Lite ready %b during cfg reset", {s_axil_awready, s_axil_wready, s_axil_arready}));
+    if (cfg_run_cycles > 4 && $isunknown({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid}))
+      error("AXI4-Lite control output unknown");
+    if (core_run_cycles > 4)
+      for (int s = 0; s < 4; s++)
+        if ($isunknown(ev_ready[s]))
+          error($sformatf("sm%0d_ev_ready unknown", s));
+  end
+
+  // AXI4-Lite master
+
+  // order 1 offers the data three cycles ahead of the address, order 2 the
+  // address ahead of the data
+  task automatic axil_write(input bit [11:0] addr, input bit [31:0] data, input bit [3:0] strb,
+                            output bit [1:0] resp, input int order = 0);
+    bit address_done = 0;
+    bit data_done = 0;
+    int wait_cycles = 0;
+    resp = 2'bxx;
+    cfg_tick();
+    s_axil_awaddr = addr;
+    s_axil_wdata = data;
+    s_axil_wstrb = strb;
+    s_axil_awvalid = order != 1;
+    s_axil_wvalid = order != 2;
+    forever begin
+      bit address_now = s_axil_awvalid && s_axil_awready === 1'b1;
+      bit data_now = s_axil_wvalid && s_axil_wready === 1'b1;
+      address_done |= address_now;
+      data_done |= data_now;
+      if (address_done && data_done)
+        break;
+      if (++wait_cycles > 400) begin
+        error($sformatf("write to %03h not taken", addr));
+        s_axil_awvalid = 0;
+        s_axil_wvalid = 0;
+        return;
+      end
+      cfg_tick();
+      if (address_now)
+        s_axil_awvalid = 0;
+      if (data_now)
+        s_axil_wvalid = 0;
+      if (wait_cycles == 3 && order == 1 && !address_done)
+        s_axil_awvalid = 1;
+      if (wait_cycles == 3 && order == 2 && !data_done)
+        s_axil_wvalid = 1;
+    end
+    cfg_tick();
+    s_axil_awvalid = 0;
+    s_axil_wvalid = 0;
+    while (!(s_axil_bvalid === 1'b1 && s_axil_bready)) begin
+      if (++wait_cycles > 400) begin
+        error($sformatf("no write response from %03h", addr));
+        return;
+      end
+      cfg_tick();
+    end
+    resp = s_axil_bresp;
+    response_cycle = cycle + 1;
+  endtask
+
+  task automatic axil_read(input bit [11:0] addr, output bit [31:0] data, output bit [1:0] resp);
+    int wait_cycles = 0;
+    data = 0;
+    resp = 2'bxx;
+    cfg_tick();
+    s_axil_araddr = addr;
+    s_axil_arvalid = 1;
+    while (s_axil_arready !== 1'b1) begin
+      if (++wait_cycles > 400) begin
+        error($sformatf("read of %03h not taken", addr));
+        s_axil_arvalid = 0;
+        return;
+      end
+      cfg_tick();
+    end
+    cfg_tick();
+    s_axil_arvalid = 0;
+    while (!(s_axil_rvalid === 1'b1 && s_axil_rready)) begin
+      if (++wait_cycles > 400) begin
+        error($sformatf("no read data from %03h", addr));
+        return;
+      end
+      cfg_tick();
+    end
+    data = s_axil_rdata;
+    resp = s_axil_rresp;
+    response_cycle = cycle + 1;
+  endtask
+
+  task automatic write_ok(input bit [11:0] addr, input bit [31:0] data);
+    bit [1:0] resp;
+    axil_write(addr, data, 4'hF, resp);
+    if (resp !== OKAY)
+      error($sformatf("write %08h to %03h answered %b", data, addr, resp));
+  endtask
+
+  task automatic read_ok(input bit [11:0] addr, output bit [31:0] data);
+    bit [1:0] resp;
+    axil_read(addr, data, resp);
+    if (resp !== OKAY)
+      error($sformatf("read of %03h answered %b", addr, resp));
+  endtask
+
+  task automatic expect_read(input bit [11:0] addr, input bit [31:0] value, input string what);
+    bit [31:0] data;
+    read_ok(addr, data);
+    if (data !== value)
+      error($sformatf("%s: %03h reads %08h, expected %08h", what, addr, data, value));
+  endtask
+
+  task automatic read_counter(input bit [11:0] addr, output longint value);
+    bit [31:0] low;
+    bit [31:0] high;
+    read_ok(addr, low);
+    read_ok(addr + 12'h4, high);
+    if (high[31:16] != 0)
+      error($sformatf("counter %03h high word %08h has bits above 47", addr, high));
+    value = longint'({high[15:0], low});
+  endtask
+
+  // settings that the lanes use are changed with the events held off
+
+  // bench flags change at rising edges, the driver reads them at falling edges
+  task automatic pause_events();
+    @(posedge core_clk);
+    paused = 1;
+    repeat (2) @(posedge core_clk);
+  endtask
+
+  task automatic resume_events();
+    // events taken from the third core cycle after the response see the new setting
+    while (cycle < response_cycle + 2)
+      @(posedge core_clk);
+    paused = 0;
+  endtask
+
+  task automatic write_setting(input bit [11:0] addr, input bit [31:0] data);
+    bit was_paused = paused;
+    if (!was_paused)
+      pause_events();
+    write_ok(addr, data);
+    case (addr)
+      ADDR_CTRL: begin
+        if (data[1])
+          reg_enable = 0;
+        else begin
+          if (data[0] && !reg_enable)
+            scoreboard.add_clear(cycle);
+          reg_enable = data[0];
+        end
+        reg_addr_filter = data[2];
+      end
+      ADDR_SM_ENABLE: reg_sm_enable = data[3:0];
+      ADDR_WARP_MASK_LO: reg_warp_mask[31:0] = data;
+      ADDR_WARP_MASK_HI: reg_warp_mask[63:32] = data;
+      ADDR_ADDR_LOW_LO: reg_addr_low[31:0] = data;
+      ADDR_ADDR_LOW_HI: reg_addr_low[44:32] = data[12:0];
+      ADDR_ADDR_HIGH_LO: reg_addr_high[31:0] = data;
+      ADDR_ADDR_HIGH_HI: reg_addr_high[44:32] = data[12:0];
+      default: ;
+    endcase
+    if (!was_paused)
+      resume_events();
+  endtask
+
+  task automatic start_capture();
+    write_setting(ADDR_CTRL, {29'd0, reg_addr_filter, 1'b0, 1'b1});
+  endtask
+
+  task automatic stop_capture();
+    write_setting(ADDR_CTRL, {29'd0, reg_addr_filter, 1'b0, 1'b0});
+  endtask
+
+  // waits
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(posedge core_clk);
+  endtask
+
+  task automatic wait_synced(int limit);
+    longint start = cycle;
+    bit done = 0;
+    while (!done) begin
+      @(posedge core_clk);
+      done = 1;
+      for (int s = 0; s < 4; s++)
+        for (int w = gen_first_warp[s]; w < gen_first_warp[s] + gen_warps[s]; w++)
+          if (reg_sm_enable[s] && reg_warp_mask[w] && !scoreboard.warps_synced(s, w, 1))
+            done = 0;
+      if (cycle - start > limit) begin
+        error($sformatf("warps not synced %0d cycles after the start", limit));
+        return;
+      end
+    end
+  endtask
+
+  // no events, stream drained, every owed packet checked
+  task automatic drain(input string label);
+    bit was_paused = paused;
+    ready_mode_e saved_ready = ready_mode;
+    if (!was_paused)
+      pause_events();
+    ready_mode = READY_HIGH;
+    last_beat_cycle = cycle;
+    while (cycle - last_beat_cycle < 200)
+      @(posedge core_clk);
+    scoreboard.drain();
+    if (scoreboard.decoder.in_packet())
+      error($sformatf("%s: stream stops inside a packet", label));
+    ready_mode = saved_ready;
+    if (!was_paused)
+      @(posedge core_clk) paused = 0;
+  endtask
+
+  // counters against what the bench counted since the last clear
+  longint base_events [4];
+  longint base_packets [4];
+  longint base_drops [4];
+  longint base_beats = 0;
+
+  task automatic set_counter_base();
+    for (int s = 0; s < 4; s++) begin
+      base_events[s] = events_recorded[s];
+      base_packets[s] = scoreboard.packets[s];
+      base_drops[s] = scoreboard.marker_drops[s];
+    end
+    base_beats = scoreboard.decoder.beats;
+  endtask
+
+  // packets and beats that a reset discards were counted, so only events and
+  // drops are compared across a trace reset
+  task automatic check_counters(input string label, input bit all = 1);
+    longint value;
+    for (int s = 0; s < 4; s++) begin
+      read_counter(12'h100 + 12'(32 * s), value);
+      if (value != events_recorded[s] - base_events[s])
+        error($sformatf("%s: SM%0d_EVENTS %0d, bench took %0d", label, s, value, events_recorded[s] - base_events[s]));
+      read_counter(12'h110 + 12'(32 * s), value);
+      if (value != scoreboard.marker_drops[s] - base_drops[s])
+        error($sformatf("%s: SM%0d_DROPS %0d, markers count %0d", label, s, value, scoreboard.marker_drops[s] - base_drops[s]));
+      if (!all)
+        continue;
+      read_counter(12'h108 + 12'(32 * s), value);
+      if (value != scoreboard.packets[s] - base_packets[s])
+        error($sformatf("%s: SM%0d_PACKETS %0d, stream held %0d", label, s, value, scoreboard.packets[s] - base_packets[s]));
+    end
+    if (!all)
+      return;
+    read_counter(ADDR_BEATS_LO, value);
+    if (value != scoreboard.decoder.beats - base_beats)
+      error($sformatf("%s: BEATS %0d, stream held %0d", label, value, scoreboard.decoder.beats - base_beats));
+  endtask
+
+  task automatic read_drops(output longint total);
+    longint value;
+    total = 0;
+    for (int s = 0; s < 4; s++) begin
+      read_counter(12'h110 + 12'(32 * s), value);
+      total += value;
+    end
+  endtask
+
+  // resets
+
+  task automatic reset_all();
+    core_rst_n = 0;
+    cfg_rst_n = 0;
+    trace_rst_n = 0;
+    clocks_running = 1;
+    repeat (8) @(posedge core_clk);
+    @(posedge core_clk) core_rst_n <= 1;
+    @(posedge cfg_clk) cfg_rst_n <= 1;
+    @(posedge trace_clk) trace_rst_n <= 1;
+    repeat (8) @(posedge core_clk);
+    scoreboard.sync_interval = 4096;
+  endtask
+
+  task automatic wait_link_up(int limit);
+    bit [31:0] status;
+    longint start = cycle;
+    do begin
+      read_ok(ADDR_STATUS, status);
+      if (cycle - start > limit) begin
+        error("STATUS.LINK_UP stays low");
+        return;
+      end
+    end while (!status[3]);
+  endtask
+
+  // runs
+
+  task automatic warm_up();
+    int saved [4];
+    for (int s = 0; s < 4; s++) begin
+      saved[s] = gen_rate[s];
+      gen_rate[s] = gen_warps[s] > 0 ? 32 : 0;
+    end
+    wait_synced(20000);
+    for (int s = 0; s < 4; s++)
+      gen_rate[s] = saved[s];
+  endtask
+
+  task automatic run_workload();
+    longint drops_start;
+    longint drops_stop;
+    longint lost_before;
+    real bits_mean;
+    real events_rate;
+    real beat_rate;
+
+    ts_period = 5;
+    gen_small = 72;
+    gen_far = 31;
+    start_capture();
+    resume_events();
+    warm_up();
+    for (int s = 0; s < 4; s++)
+      gen_rate[s] = 256;
+    wait_cycles(300);
+    read_drops(drops_start);
+    lost_before = scoreboard.window_lost;
+
+    @(posedge core_clk);
+    window_start = cycle + 2;
+    window_stop = window_start + 4000;
+    scoreboard.window_start = window_start;
+    scoreboard.window_stop = window_stop;
+    while (cycle < window_stop)
+      @(posedge core_clk);
+    wait_cycles(100);
+    read_drops(drops_stop);
+
+    // overload with mask changes on every event
+    gen_mask_change = 256;
+    gen_mask_nibbles = 8;
+    gen_small = 0;
+    gen_far = 4000;
+    wait_cycles(400);
+    @(posedge trace_clk) beat_window = 1;
+    wait_cycles(1500);
+    @(posedge trace_clk) beat_window = 0;
+    gen_mask_change = 0;
+    for (int s = 0; s < 4; s++)
+      gen_rate[s] = 0;
+    drain("workload");
+    check_counters("workload");
+
+    events_rate = real'(window_events) / real'(window_stop - window_start);
+    bits_mean = scoreboard.window_packets > 0 ? real'(scoreboard.window_bits) / real'(scoreboard.window_packets) : 0.0;
+    beat_rate = beat_window_cycles > 0 ? real'(beat_window_beats) / real'(beat_window_cycles) : 0.0;
+    $display("FIGURE events_per_cycle %0.3f", events_rate);
+    $display("FIGURE dropped_packets %0d", (drops_stop - drops_start) + scoreboard.window_lost);
+    $display("FIGURE packet_bits_mean %0.2f", bits_mean);
+    $display("FIGURE trace_beats_per_cycle %0.3f", beat_rate);
+    $display("FIGURE cycles %0d", cycle);
+    if (events_rate < 4.0)
+      error($sformatf("%0.3f events per cycle in the sustained window", events_rate));
+    if (drops_stop != drops_start || scoreboard.window_lost != 0)
+      error($sformatf("%0d drops, %0d packets lost in the sustained window", drops_stop - drops_start, scoreboard.window_lost));
+    if (bits_mean < 22.0 || bits_mean > 24.0)
+      error($sformatf("packets average %0.2f bits in the sustained window", bits_mean));
+    if (beat_rate < 1.0)
+      error($sformatf("%0.3f beats per trace cycle under overload", beat_rate));
+    if (scoreboard.window_packets == 0)
+      error("no packet decoded in the sustained window");
+  endtask
+
+  task automatic run_reset_core();
+    bit [127:0] offered;
+    bit offered_valid;
+    longint drops_before;
+    longint drops_after;
+
+    ts_period = 5;
+    gen_direct = 40;
+    gen_mask_change = 8;
+    start_capture();
+    resume_events();
+    warm_up();
+    for (int s = 0; s < 4; s++)
+      gen_rate[s] = 200;
+    wait_cycles(300);
+
+    // offered beat held across the reset
+    ready_mode = READY_LOW;
+    wait_cycles(60);
+    @(posedge core_clk);
+    offered_valid = m_axis_tvalid === 1'b1;
+    offered = m_axis_tdata;
+    if (!offered_valid)
+      error("no beat offered before the core reset");
+    core_rst_n <= 0;
+    scoreboard.begin_loss(cycle - reset_reach);
+    scoreboard.add_clear(cycle - reset_reach);
+    sync_after_offered = 1;
+    wait_cycles(12);
+    @(posedge core_clk) core_rst_n <= 1;
+    scoreboard.end_loss(cycle);
+    wait_cycles(40);
+    if (m_axis_tvalid !== 1'b1 || m_axis_tdata !== offered)
+      error("offered beat lost or changed over the core reset");
+    ready_mode = READY_HIGH;
+    wait_cycles(3000);
+    pause_events();
+    drain("after core reset");
+    write_ok(ADDR_COUNTER_CLEAR, 1);
+    set_counter_base();
+
+    // the window after the resync must be free of drops
+    read_drops(drops_before);
+    @(posedge core_clk) paused = 0;
+    wait_cycles(2000);
+    read_drops(drops_after);
+    if (drops_after != drops_before)
+      error($sformatf("%0d drops after the resync from a core reset", drops_after - drops_before));
+    for (int s = 0; s < 4; s++)
+      gen_rate[s] = 0;
+    drain("end");
+    check_counters("end");
+  endtask
+
+  task automatic run_reset_trace();
+    longint drops_before;
+    longint drops_after;
+
+    ts_period = 5;
+    gen_direct = 40;
+    gen_mask_change = 8;
+    start_capture();
+    resume_events();
+    warm_up();
+    for (int s = 0; s < 4; s++)
+      gen_rate[s] = 200;
+    wait_cycles(300);
+
+    ready_mode = READY_LOW;
+    wait_cycles(60);
+    @(posedge trace_clk) trace_rst_n <= 0;
+    scoreboard.begin_loss(cycle - reset_reach);
+    scoreboard.add_clear(cycle - reset_reach);
+    scoreboard.expect_sync = 1;
+    repeat (12) @(posedge trace_clk);
+    trace_rst_n <= 1;
+    ready_mode = READY_HIGH;
+    wait_link_up(2000);
+    scoreboard.end_loss(cycle);
+    wait_cycles(3000);
+    pause_events();
+    drain("after trace reset");
+    check_counters("after trace reset", 0);
+    write_ok(ADDR_COUNTER_CLEAR, 1);
+    set_counter_base();
+
+    read_drops(drops_before);
+    @(posedge core_clk) paused = 0;
+    wait_cycles(2000);
+    read_drops(drops_after);
+    if (drops_after != drops_before)
+      error($sformatf("%0d drops after the resync from a trace reset", drops_after - drops_before));
+    for (int s = 0; s < 4; s++)
+      gen_rate[s] = 0;
+    drain("end");
+    check_counters("end");
+  endtask
+
+  task automatic rated_load();
+    ts_period = 5;
+    gen_small = 72;
+    gen_far = 31;
+    gen_direct = 0;
+    gen_mask_change = 0;
+  endtask
+
+  // polls the drop counters until two reads agree
+  task automatic wait_drops_settle(input string label, input int limit, output longint settled);
+    longint first;
+    longint second;
+    longint start = cycle;
+    read_drops(first);
+    forever begin
+      wait_cycles(200);
+      read_drops(second);
+      if (second == first)
+        break;
+      first = second;
+      if (cycle - start > limit) begin
+        error($sformatf("%s: still dropping %0d cycles on", label, limit));
+        break;
+      end
+    end
+    settled = cycle - start;
+    begin
+      int unsynced = 0;
+      for (int s = 0; s < 4; s++)
+        for (int w = gen_first_warp[s]; w < gen_first_warp[s] + gen_warps[s]; w++)
+          if (gen_rate[s] > 0 && scoreboard.warp_last_cycle[s][w] < cycle - 1000)
+            unsynced++;
+      $display("%s: %0d warps without a packet for 1000 cycles, %0d full packets decoded, %0d full and %0d delta packets lost so far",
+               label, unsynced, scoreboard.full_packets, scoreboard.lost_full, scoreboard.lost_delta);
+    end
+  endtask
+
+  task automatic expect_no_drops(input string label, input int length);
+    longint first;
+    longint second;
+    read_drops(first);
+    wait_cycles(length);
+    read_drops(second);
+    if (second != first)
+      error($sformatf("%s: %0d drops in a window that must have none", label, second - first));
+  endtask
+
+  task automatic run_overflow();
+    longint settled;
+
+    // a capture at rated load with every warp unsynced
+    rated_load();
+    for (int s = 0; s < 4; s++)
+      gen_rate[s] = 256;
+    start_capture();
+    resume_events();
+    wait_drops_settle("capture start at rated load", 4000, settled);
+    $display("drops stop %0d cycles after a capture start at rated load", settled);
+    expect_no_drops("after the capture start", 1500);
+
+    // the link stalled for 2 us at full load
+    ready_mode = READY_LOW;
+    wait_cycles(2000);
+    ready_mode = READY_HIGH;
+    wait_drops_settle("after a 2 us stall", 4000, settled);
+    $display("drops stop %0d cycles after a 2 us stall", settled);
+    expect_no_drops("after the stall", 1500);
+
+    // one SM at one packet per cycle, after a short stall, must not starve its marker
+    for (int s = 1; s < 4; s++)
+      gen_rate[s] = 0;
+    wait_cycles(200);
+    ready_mode = READY_LOW;
+    wait_cycles(300);
+    ready_mode = READY_HIGH;
+    wait_drops_settle("one SM after a short stall", 2000, settled);
+    $display("drops stop %0d cycles after a short stall of one SM", settled);
+    expect_no_drops("one SM after the short stall", 1000);
+
+    gen_rate[0] = 0;
+    drain("overflow");
+    check_counters("overflow");
+    for (int s = 0; s < 4; s++)
+      if (scoreboard.marker_drops[s] == 0)
+        error($sformatf("SM%0d never dropped, so the run did not load it", s));
+  endtask
+
+  task automatic run_stalls();
+    write_ok(ADDR_SYNC_INTERVAL, 16);
+    expect_read(ADDR_SYNC_INTERVAL, 16, "sync interval");
+    scoreboard.sync_interval = 16;
+    ts_period = 3;
+    gen_direct = 64;
+    gen_mask_change = 24;
+    gen_small = 96;
+    gen_far = 200;
+    start_capture();
+    resume_events();
+    warm_up();
+    for (int s = 0; s < 4; s++)
+      gen_rate[s] = 160;
+    ready_mode = READY_RANDOM;
+    ready_chance = 170;
+    wait_cycles(3000);
+    ready_chance = 40;
+    wait_cycles(1000);
+    ready_chance = 230;
+    wait_cycles(2000);
+    for (int s = 0; s < 4; s++)
+      gen_rate[s] = 0;
+    drain("stalls");
+    check_counters("stalls");
+  endtask
+
+  // planned steps move the timestamp by less than half its range
+
+  bit [19:0] plan_ts = 0;
+
+  task automatic plan_idle(input int count);
+    repeat (count)
+      plan.push_back(idle_step());
+  endtask
+
+  task automatic plan_ts_to(input bit [19:0] target);
+    while (plan_ts != target) begin
+      step_t st = idle_step();
+      bit [19:0] gap = target - plan_ts;
+      st.set_ts = 1;
+      st.ts = gap > 20'h4_0000 ? plan_ts + 20'h4_0000 : target;
+      plan_ts = st.ts;
+      plan.push_back(st);
+    end
+  endtask
+
+  task automatic plan_event(input int s, input sm_event_t ev);
+    step_t st = idle_step();
+    st.set_ts = ts_period == 0;
+    st.ts = plan_ts;
+    st.ev[s] = ev;
+    plan.push_back(st);
+  endtask
+
+  task automatic wait_plan();
+    while (plan.size() > 0)
+      @(posedge core_clk);
+    wait_cycles(4);
+  endtask
+
+  // cfg reset alone
+
+  task automatic run_reset_cfg();
+    bit [31:0] data;
+    bit [1:0] resp;
+    longint events_before;
+
+    write_setting(ADDR_WARP_MASK_LO, 32'hFFFF_FFFE);
+    write_setting(ADDR_ADDR_HIGH_HI, 32'h0000_1FFE);
+    ts_period = 5;
+    gen_direct = 40;
+    gen_mask_change = 8;
+    start_capture();
+    resume_events();
+    warm_up();
+    for (int s = 0; s < 4; s++)
+      gen_rate[s] = 200;
+    wait_cycles(500);
+
+    // the capture stops when the reset lands, so events are held off around it
+    pause_events();
+    @(posedge cfg_clk) cfg_rst_n <= 0;
+    repeat (6) @(posedge cfg_clk);
+    fork
+      begin
+        repeat (2) @(posedge cfg_clk);
+        cfg_rst_n <= 1;
+      end
+      axil_read(ADDR_WARP_MASK_LO, data, resp);
+    join
+    if (resp !== OKAY || data !== 32'hFFFF_FFFF)
+      error($sformatf("first read after the cfg reset: %08h, %b", data, resp));
+    reg_enable = 0;
+    reg_addr_filter = 0;
+    reg_sm_enable = 4'hF;
+    reg_warp_mask = '1;
+    reg_addr_low = 0;
+    reg_addr_high = '1;
+    wait_cycles(4);
+    paused = 0;
+
+    expect_read(ADDR_CTRL, 0, "CTRL after the cfg reset");
+    expect_read(ADDR_SM_ENABLE, 32'hF, "SM_ENABLE after the cfg reset");
+    expect_read(ADDR_WARP_MASK_HI, 32'hFFFF_FFFF, "WARP_MASK_HI after the cfg reset");
+    expect_read(ADDR_ADDR_LOW_LO, 0, "ADDR_LOW_LO after the cfg reset");
+    expect_read(ADDR_ADDR_LOW_HI, 0, "ADDR_LOW_HI after the cfg reset");
+    expect_read(ADDR_ADDR_HIGH_LO, 32'hFFFF_FFFF, "ADDR_HIGH_LO after the cfg reset");
+    expect_read(ADDR_ADDR_HIGH_HI, 32'h1FFF, "ADDR_HIGH_HI after the cfg reset");
+    expect_read(ADDR_SYNC_INTERVAL, 32'h1000, "SYNC_INTERVAL after the cfg reset");
+    read_ok(ADDR_STATUS, data);
+    if (data[0])
+      error("STATUS.CAPTURING still set after the cfg reset");
+
+    // events of the stopped capture are neither traced nor counted
+    wait_cycles(300);
+    drain("after cfg reset");
+    check_counters("after cfg reset");
+
+    start_capture();
+    resume_events();
+    wait_cycles(2000);
+    for (int s = 0; s < 4; s++)
+      gen_rate[s] = 0;
+    drain("end");
+    check_counters("end");
+    if (events_rejected == 0)
+      error("no event was offered to the stopped capture");
+  endtask
+
+  // flush
+
+  task automatic poll_flush_done(input int limit, output longint done_cycle);
+    bit [31:0] status;
+    longint start = cycle;
+    done_cycle = -1;
+    forever begin
+      read_ok(ADDR_STATUS, status);
+      if (status[2]) begin
+        if (status[1] || status[0])
+          error($sformatf("STATUS %h with FLUSH_DONE", status));
+        done_cycle = cycle;
+        return;
+      end
+      if (cycle - start > limit) begin
+        error($sformatf("FLUSH_DONE not set %0d cycles after the flush", limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic flush_now();
+    bit [19:0] ts_low = ts_value;
+    longint rotation_at = rotation;
+    write_setting(ADDR_CTRL, {29'd0, reg_addr_filter, 2'b10});
+    scoreboard.add_flush(cycle, ts_low, rotation_at);
+  endtask
+
+  task automatic run_flush();
+    longint done_cycle;
+    longint beats_at_done;
+    longint drops_first;
+    longint drops_second;
+    bit [31:0] data;
+
+    for (int s = 0; s < 4; s++)
+      gen_warps[s] = 32;
+    ts_period = 4;
+    gen_direct = 128;
+    gen_mask_change = 8;
+    start_capture();
+    resume_events();
+    warm_up();
+
+    // flush while all four SMs send at full rate
+    for (int s = 0; s < 4; s++)
+      gen_rate[s] = 256;
+    wait_cycles(400);
+    flush_now();
+    read_ok(ADDR_STATUS, data);
+    if (data[0])
+      error("STATUS.CAPTURING set after a flush");
+    poll_flush_done(3000, done_cycle);
+    wait_cycles(200);
+    drain("flush at full rate");
+
+    // nothing pending
+    flush_now();
+    poll_flush_done(3000, done_cycle);
+    drain("empty flush");
+
+    // a capture start during the walk takes effect when the walk ends
+    start_capture();
+    resume_events();
+    wait_cycles(400);
+    pause_events();
+    flush_now();
+    write_ok(ADDR_CTRL, {29'd0, reg_addr_filter, 2'b01});
+    expect_read(ADDR_CTRL, 1, "CTRL right after a capture start during a flush");
+    do
+      read_ok(ADDR_STATUS, data);
+    while (!data[0] && cycle < done_cycle + 20000);
+    if (!data[0])
+      error("capture did not start after the walk");
+    reg_enable = 1;
+    scoreboard.add_clear(cycle);
+    paused = 0;
+    wait_cycles(600);
+
+    // every warp of every SM with 15 pending atoms, the stream stalled
+    for (int s = 0; s < 4; s++)
+      gen_rate[s] = 0;
+    drain("capture start during a flush");
+    for (int s = 0; s < 4; s++) begin
+      gen_warps[s] = 64;
+      gen_rate[s] = 32;
+      warp_order[s].delete();
+    end
+    warm_up();
+    for (int s = 0; s < 4; s++)
+      gen_rate[s] = 0;
+    drain("64 warps synced");
+    ready_mode = READY_LOW;
+
+    // about 80 beats of returns fill the FIFO and clear every warp's atoms, so
+    // that the walk that follows cannot fit behind them
+    for (int round = 0; round < 2; round++)
+      for (int w = 0; w < (round == 0 ? 64 : 28); w++) begin
+        step_t st = idle_step();
+        for (int s = 0; s < 4; s++)
+          st.ev[s] = make_indirect(s, (w + 16 * s) % 64, rng.range(4, 24));
+        plan.push_back(st);
+      end
+    for (int round = 0; round < 15; round++)
+      for (int w = 0; w < 64; w++) begin
+        step_t st = idle_step();
+        for (int s = 0; s < 4; s++)
+          st.ev[s] = make_direct(s, (w + 16 * s) % 64, round % 3 != 1);
+        plan.push_back(st);
+      end
+    wait_plan();
+    read_drops(drops_first);
+    flush_now();
+    wait_cycles(600);
+    read_ok(ADDR_STATUS, data);
+    if (data[2])
+      error("FLUSH_DONE set while the walk packets cannot all have been written");
+    beats_at_done = 0;
+    ready_mode = READY_HIGH;
+    poll_flush_done(5000, done_cycle);
+    beats_at_done = beats_accepted;
+    drain("flush of 15 atoms per warp");
+    if (beats_accepted - beats_at_done > 132)
+      error($sformatf("%0d beats arrived after FLUSH_DONE, more than the FIFO holds", beats_accepted - beats_at_done));
+    read_drops(drops_second);
+    if (drops_second != drops_first)
+      error($sformatf("%0d packets dropped in a flush", drops_second - drops_first));
+    check_counters("flush");
+  endtask
+
+  // flush after a core reset with half the warps active
+  task automatic run_flush_reset();
+    longint done_cycle;
+    for (int s = 0; s < 4; s++)
+      gen_warps[s] = 32;
+    ts_period = 4;
+    gen_direct = 128;
+    start_capture();
+    resume_events();
+    warm_up();
+    for (int s = 0; s < 4; s++)
+      gen_rate[s] = 0;
+    drain("before the reset");
+
+    @(posedge core_clk) core_rst_n <= 0;
+    scoreboard.begin_loss(cycle - reset_reach);
+    scoreboard.add_clear(cycle - reset_reach);
+    wait_cycles(10);
+    @(posedge core_clk) core_rst_n <= 1;
+    scoreboard.end_loss(cycle);
+    wait_cycles(40);
+
+    for (int s = 0; s < 4; s++)
+      gen_rate[s] = 48;
+    wait_cycles(1500);
+    flush_now();
+    poll_flush_done(3000, done_cycle);
+    drain("flush after a core reset");
+  endtask
+
+  // filters in mid-traffic
+
+  task automatic run_filter();
+    bit [44:0] low;
+    bit [44:0] high;
+    for (int s = 0; s < 4; s++)
+      gen_warps[s] = 24;
+    ts_period = 5;
+    gen_direct = 96;
+    gen_mask_change = 12;
+    start_capture();
+    resume_events();
+    warm_up();
+    for (int s = 0; s < 4; s++)
+      gen_rate[s] = 220;
+    wait_cycles(300);
+
+    write_setting(ADDR_WARP_MASK_LO, 32'hFFFF_FF0F);
+    wait_cycles(400);
+    write_setting(ADDR_WARP_MASK_LO, 32'hFFFF_FFFF);
+    wait_cycles(400);
+
+    write_setting(ADDR_SM_ENABLE, 32'hB);
+    wait_cycles(400);
+    write_setting(ADDR_SM_ENABLE, 32'hF);
+    wait_cycles(400);
+
+    // range around one warp, with both bounds hit exactly
+    pause_events();
+    low = cur_addr[0][3] + 45'h100;
+    high = low + 45'h400;
+    write_setting(ADDR_ADDR_LOW_LO, low[31:0]);
+    write_setting(ADDR_ADDR_LOW_HI, {19'd0, low[44:32]});
+    write_setting(ADDR_ADDR_HIGH_LO, high[31:0]);
+    write_setting(ADDR_ADDR_HIGH_HI, {19'd0, high[44:32]});
+    write_setting(ADDR_CTRL, 32'h5);
+    plan_ts = ts_value;
+    begin
+      bit [44:0] pcs [4];
+      pcs[0] = low - 1;
+      pcs[1] = low;
+      pcs[2] = high;
+      pcs[3] = high + 1;
+      for (int k = 0; k < 4; k++) begin
+        sm_event_t ev = make_indirect(0, 3, 1);
+        ev.pc = pcs[k];
+        ev.target = pcs[k];
+        cur_addr[0][3] = pcs[k];
+        plan_event(0, ev);
+        plan_idle(3);
+      end
+    end
+    paused = 0;
+    wait_plan();
+    wait_cycles(400);
+    write_setting(ADDR_CTRL, 32'h1);
+    wait_cycles(400);
+
+    stop_capture();
+    wait_cycles(300);
+    start_capture();
+    wait_cycles(600);
+    for (int s = 0; s < 4; s++)
+      gen_rate[s] = 0;
+    drain("filter");
+    check_counters("filter");
+    if (events_rejected == 0)
+      error("no event was offered to the stopped capture");
+  endtask
+
+  // atoms at full rate, and an aged warp with pending atoms
+
+  task automatic run_atoms();
+    longint drops_first;
+    longint drops_second;
+    for (int s = 0; s < 4; s++)
+      gen_warps[s] = 64;
+    ts_period = 32;
+    start_capture();
+    resume_events();
+    warm_up();
+    for (int s = 0; s < 4; s++)
+      gen_rate[s] = 0;
+    drain("64 warps synced");
+
+    // every event of the second half of each round flushes an atom, on all SMs
+    read_drops(drops_first);
+    // the direct events move no traced address, so each return lands a few
+    // bytes past the last target and every packet is 24 bits
+    for (int round = 0; round < 6; round++) begin
+      bit [44:0] base [4][64];
+      for (int w = 0; w < 64; w++) begin
+        step_t st = idle_step();
+        for (int s = 0; s < 4; s++) begin
+          base[s][w] = cur_addr[s][w];
+          st.ev[s] = make_direct(s, w, round[0]);
+        end
+        plan.push_back(st);
+      end
+      for (int w = 0; w < 64; w++) begin
+        step_t st = idle_step();
+        for (int s = 0; s < 4; s++) begin
+          cur_addr[s][w] = base[s][w];
+          st.ev[s] = make_indirect(s, w, rng.range(1, 3));
+        end
+        plan.push_back(st);
+      end
+    end
+    wait_plan();
+    drain("every event flushes atoms");
+    read_drops(drops_second);
+    if (drops_second != drops_first || scoreboard.lost_full + scoreboard.lost_delta != 0)
+      error($sformatf("%0d drops while every event flushed atoms", drops_second - drops_first));
+
+    // a synced warp with pending atoms ages out and sends them in its full packet
+    ts_period = 0;
+    plan_ts = ts_value;
+    for (int s = 0; s < 4; s++) begin
+      plan_event(s, make_indirect(s, 5, 4));
+      plan_event(s, make_direct(s, 5, 1));
+      plan_event(s, make_direct(s, 5, 0));
+      plan_event(s, make_direct(s, 5, 1));
+    end
+    plan_ts_to(plan_ts + 20'h8_0000);
+    plan_ts_to(plan_ts + 20'h8_0000);
+    plan_ts_to(plan_ts + 20'h4_0000);
+    for (int s = 0; s < 4; s++)
+      plan_event(s, make_indirect(s, 5, 8));
+    paused = 0;
+    wait_plan();
+    drain("aged warp with atoms");
+    check_counters("atoms");
+  endtask
+
+  // half-range boundaries and an idle lane
+
+  task automatic run_ages();
+    bit [19:0] boundary;
+    for (int s = 0; s < 4; s++)
+      gen_warps[s] = 8;
+    ts_period = 0;
+    start_capture();
+    resume_events();
+    warm_up();
+    for (int s = 0; s < 4; s++)
+      gen_rate[s] = 0;
+    drain("synced");
+    paused = 1;
+    plan_ts = ts_value;
+
+    // events just before and just after half-range boundaries
+    boundary = (plan_ts & 20'h8_0000) + 20'h8_0000;
+    plan_ts_to(boundary - 1);
+    plan_event(0, make_indirect(0, 0, 4));
+    plan_ts_to(boundary);
+    plan_event(0, make_indirect(0, 1, 4));
+    plan_event(1, make_indirect(1, 0, 4));
+    plan_ts_to(boundary + 1);
+    plan_event(2, make_indirect(2, 0, 4));
+    // 2^20 - 1 later is still recent, a delta of seven nibbles
+    plan_ts_to(boundary + 20'hF_FFFF);
+    plan_event(0, make_indirect(0, 1, 4));
+    // 2^20 and 2^20 + 1 later must be full
+    plan_ts_to(boundary - 1 + 20'hF_FFFF + 1);
+    plan_event(0, make_indirect(0, 0, 4));
+    plan_ts_to(boundary + 20'hF_FFFF + 2);
+    plan_event(1, make_indirect(1, 0, 4));
+    plan_ts_to(boundary + 20'hF_FFFF + 3);
+    plan_event(2, make_indirect(2, 0, 4));
+    plan_idle(20);
+    paused = 0;
+    wait_plan();
+
+    // SM3 idle for a whole range, then a warp it saw recently
+    paused = 1;
+    plan_event(3, make_indirect(3, 2, 4));
+    plan_idle(8);
+    for (int k = 0; k < 10; k++) begin
+      plan_ts_to(plan_ts + 20'h3_0000);
+      plan_event(0, make_indirect(0, 2 + k % 4, 3));
+    end
+    plan_event(3, make_indirect(3, 2, 4));
+    plan_idle(20);
+    paused = 0;
+    wait_plan();
+    drain("ages");
+    check_counters("ages");
+  endtask
+
+  // AXI4-Lite corner cases
+
+  task automatic run_axil();
+    bit [11:0] unmapped [7] = '{12'h030, 12'h03C, 12'h048, 12'h0FC, 12'h118, 12'h180, 12'hFFC};
+    bit [11:0] read_only [5] = '{ADDR_ID, ADDR_STATUS, ADDR_BEATS_LO, 12'h104, 12'h128};
+    bit [31:0] data;
+    bit [31:0] old;
+    bit [1:0] resp;
+    longint low_value;
+    longint value;
+
+    expect_read(ADDR_ID, 32'h5754_4501, "ID");
+    expect_read(12'h001, 32'h5754_4501, "ID with low address bits set");
+    expect_read(ADDR_CTRL, 0, "CTRL reset value");
+    expect_read(ADDR_STATUS, 32'h8, "STATUS after reset");
+    expect_read(ADDR_SM_ENABLE, 32'hF, "SM_ENABLE reset value");
+    expect_read(ADDR_WARP_MASK_LO, 32'hFFFF_FFFF, "WARP_MASK_LO reset value");
+    expect_read(ADDR_WARP_MASK_HI, 32'hFFFF_FFFF, "WARP_MASK_HI reset value");
+    expect_read(ADDR_ADDR_HIGH_HI, 32'h1FFF, "ADDR_HIGH_HI reset value");
+    expect_read(ADDR_SYNC_INTERVAL, 32'h1000, "SYNC_INTERVAL reset value");
+    expect_read(ADDR_COUNTER_CLEAR, 0, "COUNTER_CLEAR");
+
+    // unmapped addresses
+    foreach (unmapped[i]) begin
+      bit [11:0] addr = unmapped[i];
+      axil_read(addr, data, resp);
+      if (resp !== DECERR || data !== 0)
+        error($sformatf("read of unmapped %03h: %08h, %b", addr, data, resp));
+      axil_write(addr, 32'hFFFF_FFFF, 4'hF, resp);
+      if (resp !== DECERR)
+        error($sformatf("write to unmapped %03h answered %b", addr, resp));
+    end
+    expect_read(ADDR_SM_ENABLE, 32'hF, "SM_ENABLE after unmapped writes");
+    expect_read(ADDR_SYNC_INTERVAL, 32'h1000, "SYNC_INTERVAL after unmapped writes");
+
+    // read-only registers ignore writes
+    foreach (read_only[i]) begin
+      bit [11:0] addr = read_only[i];
+      axil_read(addr, old, resp);
+      axil_write(addr, ~old, 4'hF, resp);
+      if (resp !== OKAY)
+        error($sformatf("write to read-only %03h answered %b", addr, resp));
+      expect_read(addr, old, "read-only register after a write");
+    end
+
+    // byte strobes, unused bits, write orders
+    write_ok(ADDR_WARP_MASK_LO, 32'h0000_0000);
+    axil_write(ADDR_WARP_MASK_LO, 32'h1122_3344, 4'b0101, resp);
+    expect_read(ADDR_WARP_MASK_LO, 32'h0022_0044, "WARP_MASK_LO after strobes 0101");
+    axil_write(ADDR_WARP_MASK_LO, 32'hAABB_CCDD, 4'b1000, resp, 1);
+    expect_read(ADDR_WARP_MASK_LO, 32'hAA22_0044, "WARP_MASK_LO after strobe 1000, data first");
+    axil_write(ADDR_WARP_MASK_LO, 32'hFFFF_FFFF, 4'b0000, resp, 2);
+    expect_read(ADDR_WARP_MASK_LO, 32'hAA22_0044, "WARP_MASK_LO after no strobe, address first");
+    write_ok(ADDR_SM_ENABLE, 32'hFFFF_FFF5);
+    expect_read(ADDR_SM_ENABLE, 32'h5, "SM_ENABLE unused bits");
+    write_ok(ADDR_ADDR_LOW_HI, 32'hFFFF_FFFF);
+    expect_read(ADDR_ADDR_LOW_HI, 32'h1FFF, "ADDR_LOW_HI unused bits");
+    write_ok(ADDR_SYNC_INTERVAL, 32'hFFFF_1234);
+    expect_read(ADDR_SYNC_INTERVAL, 32'h1234, "SYNC_INTERVAL unused bits");
+    write_ok(ADDR_CTRL, 32'hFFFF_FFF8);
+    expect_read(ADDR_CTRL, 0, "CTRL unused bits");
+
+    // a read beside a write of the same register sees the old value
+    write_ok(ADDR_WARP_MASK_HI, 32'h1234_5678);
+    cfg_tick();
+    s_axil_araddr = ADDR_WARP_MASK_HI;
+    s_axil_arvalid = 1;
+    fork
+      axil_write(ADDR_WARP_MASK_HI, 32'h8765_4321, 4'hF, resp);
+      begin
+        while (s_axil_arready !== 1'b1)
+          cfg_tick();
+        cfg_tick();
+        s_axil_arvalid = 0;
+        while (s_axil_rvalid !== 1'b1)
+          cfg_tick();
+        if (s_axil_rdata !== 32'h1234_5678)
+          error($sformatf("read beside a write returned %08h", s_axil_rdata));
+      end
+    join
+    expect_read(ADDR_WARP_MASK_HI, 32'h8765_4321, "WARP_MASK_HI after the write beside a read");
+
+    // slow ready on the response channels
+    s_axil_bready = 0;
+    s_axil_rready = 0;
+    fork
+      begin
+        repeat (6) cfg_tick();
+        s_axil_bready = 1;
+      end
+      write_ok(ADDR_WARP_MASK_HI, 32'hFFFF_FFFF);
+    join
+    fork
+      begin
+        repeat (6) cfg_tick();
+        s_axil_rready = 1;
+      end
+      expect_read(ADDR_WARP_MASK_HI, 32'hFFFF_FFFF, "read with a slow rready");
+    join
+    write_ok(ADDR_WARP_MASK_LO, 32'hFFFF_FFFF);
+    write_ok(ADDR_SM_ENABLE, 32'hF);
+    write_ok(ADDR_ADDR_LOW_HI, 0);
+    write_ok(ADDR_SYNC_INTERVAL, 32'h1000);
+
+    // counters while they count
+    ts_period = 5;
+    start_capture();
+    resume_events();
+    for (int s = 0; s < 4; s++)
+      gen_rate[s] = 128;
+    wait_cycles(500);
+    for (int k = 0; k < 3; k++) begin
+      longint taken_before = events_recorded[1];
+      bit [31:0] high;
+      read_ok(12'h120, data);
+      low_value = data;
+      if (low_value < taken_before - base_events[1] - 8 || low_value > events_recorded[1] - base_events[1])
+        error($sformatf("SM1_EVENTS_LO %0d outside %0d..%0d", low_value, taken_before - base_events[1], events_recorded[1] - base_events[1]));
+      read_ok(12'h124, high);
+      if (high !== 0)
+        error($sformatf("SM1_EVENTS_HI %08h", high));
+    end
+    begin
+      longint taken_before = events_recorded[1];
+      write_ok(ADDR_COUNTER_CLEAR, 1);
+      wait_cycles(40);
+      read_ok(12'h120, data);
+      if (data > events_recorded[1] - taken_before)
+        error($sformatf("SM1_EVENTS_LO %0d after COUNTER_CLEAR, only %0d events since", data, events_recorded[1] - taken_before));
+      if (data == 0)
+        error("SM1_EVENTS_LO not counting after COUNTER_CLEAR");
+    end
+    stop_capture();
+    for (int s = 0; s < 4; s++)
+      gen_rate[s] = 0;
+    drain("axil");
+    write_ok(ADDR_COUNTER_CLEAR, 1);
+    set_counter_base();
+    for (int s = 0; s < 4; s++) begin
+      read_counter(12'h100 + 12'(32 * s), value);
+      if (value != 0)
+        error($sformatf("SM%0d_EVENTS %0d after COUNTER_CLEAR", s, value));
+    end
+    start_capture();
+    resume_events();
+    for (int s = 0; s < 4; s++)
+      gen_rate[s] = 200;
+    wait_cycles(800);
+    for (int s = 0; s < 4; s++)
+      gen_rate[s] = 0;
+    drain("axil end");
+    check_counters("axil");
+  endtask
+
+  // main
+
+  initial begin
+    int failures;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    scoreboard = new();
+    void'($value$plusargs("watch=%d", scoreboard.watch));
+    rng = new(seed);
+    ready_rng = new(seed + 1000);
+    init_generator();
+
+    failures = self_test(seed);
+    if (failures != 0)
+      error($sformatf("%0d reference model self-test failures", failures));
+
+    set_counter_base();
+    reset_all();
+    case (test_name)
+      "workload": run_workload();
+      "reset_core": run_reset_core();
+      "reset_trace": run_reset_trace();
+      "overflow": run_overflow();
+      "stalls": run_stalls();
+      "reset_cfg": run_reset_cfg();
+      "flush": run_flush();
+      "flush_reset": run_flush_reset();
+      "filter": run_filter();
+      "atoms": run_atoms();
+      "ages": run_ages();
+      "axil": run_axil();
+      default: error($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  initial begin
+    longint limit_ns;
+    limit_ns = 400000;
+    void'($value$plusargs("watchdog_ns=%d", limit_ns));
+    #(limit_ns * 1.0);
+    error($sformatf("watchdog: run not finished after %0d ns", limit_ns));
+    finish_run();
+  end
+
+  task automatic finish_run();
+    if (scoreboard.decoder.beats == 0)
+      error("no beat seen in the whole run");
+    if (total_errors() != 0) begin
+      $display("BENCH FAIL %s seed %0d: %0d errors", test_name, seed, total_errors());
+      $error("bench failed");
+      $finish;
+    end
+    $display("run %s seed %0d: %0d events, %0d packets, %0d beats, %0d lost, %0d cycles",
+             test_name, seed, events_recorded[0] + events_recorded[1] + events_recorded[2] + events_recorded[3],
+             scoreboard.matched, scoreboard.decoder.beats,
+             scoreboard.lost_packets[0] + scoreboard.lost_packets[1] + scoreboard.lost_packets[2] + scoreboard.lost_packets[3],
+             cycle);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+endmodule
