@@ -122,8 +122,10 @@ Second review
      - Full packets of about 112 bits sustained the overload. A capture
        started at rated load settled at about 70% drops.
      - serious
-     - Full packets are admitted only into an empty queue while the output
-       FIFO is at most half full, so synced warps keep their bandwidth.
+     - Full packets are admitted only while the output FIFO is below half
+       full, so synced warps keep their bandwidth. The suggested extra
+       condition of an empty queue was tried in simulation and left some
+       warps unsynced for good at one packet per cycle, so it was dropped.
      - ``overflow``: capture started at rated load reaches zero drops
    * - S3
      - A synced warp that aged out sent a full packet and discarded its

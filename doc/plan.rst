@@ -257,31 +257,34 @@ to 8), one packet per entry. A packet is dropped only at its queue:
   the same cycle as free,
 - when an overflow marker is waiting and the queue has fewer than two free
   entries,
-- when it is a full packet and the queue holds another packet than one leaving
-  in this cycle, or the output FIFO holds 64 beats or more,
+- when it is a full packet and the output FIFO holds 64 beats or more,
 - when it is a delta or atom packet of a warp whose earlier packet was
   dropped after this packet's event read the warp's ``synced`` bit (the packet
   was computed against state that the decoder never received).
 
 A dropped packet adds one to the SM's dropped count and to its
 ``SMn_DROPS`` counter. It also clears its warp's ``synced`` bit, unless it was
-dropped for the last reason above: such a packet was already lost with the
+dropped for the last reason above. Such a packet was already lost with the
 earlier one, and the warp may meanwhile have been synced again by a newer full
 packet. A dropped full packet leaves its warp unsynced. A warp that sends in
 every cycle therefore loses at most the packets in flight behind the first
-drop and then resyncs with one full packet. While the dropped count is not zero, an overflow marker is
-waiting. It is written when at least two entries are free, together with the
-packet that arrives in that cycle, the marker first. Packets of one SM stay in
-order, and the marker stands between the last packet before the drops and the
-first one after them.
+drop and then resyncs with one full packet.
 
-Full packets are admitted only into an empty queue and while the output FIFO
-is at most half full. Syncing all 256 warps takes 256 full packets of 112
+While the dropped count is not zero, an overflow marker is waiting. It is
+written as soon as at least two entries are free, together with the packet
+that arrives in that cycle (the marker first) or alone. It is never written
+while the link is down. Packets of one SM stay in order, and the marker stands
+between the last packet before the drops and the first one after them.
+
+Full packets are admitted only while the output FIFO holds fewer than 64
+beats. Delta packets of synced warps therefore keep their bandwidth while the
+unsynced warps resynchronize, and the set of unsynced warps shrinks whenever
+the packets average less than the link. A queue that receives one packet per
+cycle never drains, so a rule that waits for an empty queue would leave some
+warps unsynced for good. Syncing all 256 warps takes 256 full packets of 112
 bits. At the rated load the link leaves 6.4 bits per core cycle for them, so
 a capture started at the rated load stops dropping after about 4,500 core
-cycles, and sooner at a lighter load. Delta packets of synced warps therefore keep their
-bandwidth while the unsynced warps resynchronize, and the set of unsynced
-warps shrinks whenever the packets average less than the link.
+cycles, and sooner at a lighter load.
 
 Packing tree
 ------------
