@@ -115,10 +115,10 @@ An event sends at most one packet. For an accepted event of warp ``w`` the
 lane decides as follows, in this order.
 
 1. The capture is stopped: the event is rejected and changes nothing.
-2. A filter rejects the event: the state word is not changed. If ``w`` is
+2. A filter rejects the event: none of its fields is traced. If ``w`` is
    synced and has pending atoms, an atom packet carries them (timestamp delta
    against ``last_ts``). ``synced[w]`` is cleared, because the decoder cannot
-   follow the warp across the gap.
+   follow the warp across the gap, so the state word is never used again.
 3. ``w`` is not synced, or not recent: a full packet is sent. It carries the
    event's timestamp, resume address and mask. If ``w`` is synced (the age
    case) its pending atoms are carried too. The state becomes
@@ -257,7 +257,8 @@ to 8), one packet per entry. A packet is dropped only at its queue:
   the same cycle as free,
 - when an overflow marker is waiting and the queue has fewer than two free
   entries,
-- when it is a full packet and the output FIFO holds 64 beats or more,
+- when it is a full packet of an event and the output FIFO holds 64 beats or
+  more (the flush walk's packets are never refused for this),
 - when it is a delta or atom packet of a warp whose earlier packet was
   dropped after this packet's event read the warp's ``synced`` bit (the packet
   was computed against state that the decoder never received).

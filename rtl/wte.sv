@@ -146,7 +146,6 @@ module wte #(
   logic lane0_pkt_full;
   logic lane0_pkt_stale;
   logic [5:0] lane0_pkt_warp;
-  logic lane0_pkt_walk;
   logic lane0_drop_valid;
   logic [5:0] lane0_drop_warp;
   logic [3:0] lane0_queue_free;
@@ -156,7 +155,6 @@ module wte #(
   logic lane1_pkt_full;
   logic lane1_pkt_stale;
   logic [5:0] lane1_pkt_warp;
-  logic lane1_pkt_walk;
   logic lane1_drop_valid;
   logic [5:0] lane1_drop_warp;
   logic [3:0] lane1_queue_free;
@@ -166,7 +164,6 @@ module wte #(
   logic lane2_pkt_full;
   logic lane2_pkt_stale;
   logic [5:0] lane2_pkt_warp;
-  logic lane2_pkt_walk;
   logic lane2_drop_valid;
   logic [5:0] lane2_drop_warp;
   logic [3:0] lane2_queue_free;
@@ -176,7 +173,6 @@ module wte #(
   logic lane3_pkt_full;
   logic lane3_pkt_stale;
   logic [5:0] lane3_pkt_warp;
-  logic lane3_pkt_walk;
   logic lane3_drop_valid;
   logic [5:0] lane3_drop_warp;
   logic [3:0] lane3_queue_free;
@@ -214,7 +210,6 @@ module wte #(
     .pkt_full      (lane0_pkt_full),
     .pkt_stale     (lane0_pkt_stale),
     .pkt_warp      (lane0_pkt_warp),
-    .pkt_walk      (lane0_pkt_walk),
     .drop_valid    (lane0_drop_valid),
     .drop_warp     (lane0_drop_warp),
     .queue_free    (lane0_queue_free)
@@ -253,7 +248,6 @@ module wte #(
     .pkt_full      (lane1_pkt_full),
     .pkt_stale     (lane1_pkt_stale),
     .pkt_warp      (lane1_pkt_warp),
-    .pkt_walk      (lane1_pkt_walk),
     .drop_valid    (lane1_drop_valid),
     .drop_warp     (lane1_drop_warp),
     .queue_free    (lane1_queue_free)
@@ -292,7 +286,6 @@ module wte #(
     .pkt_full      (lane2_pkt_full),
     .pkt_stale     (lane2_pkt_stale),
     .pkt_warp      (lane2_pkt_warp),
-    .pkt_walk      (lane2_pkt_walk),
     .drop_valid    (lane2_drop_valid),
     .drop_warp     (lane2_drop_warp),
     .queue_free    (lane2_queue_free)
@@ -331,7 +324,6 @@ module wte #(
     .pkt_full      (lane3_pkt_full),
     .pkt_stale     (lane3_pkt_stale),
     .pkt_warp      (lane3_pkt_warp),
-    .pkt_walk      (lane3_pkt_walk),
     .drop_valid    (lane3_drop_valid),
     .drop_warp     (lane3_drop_warp),
     .queue_free    (lane3_queue_free)

@@ -24,9 +24,16 @@ module wte_axis_master (
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m_axis_tlast <= 1'b0;
+    end else if (in_ready && in_valid) begin
+      m_axis_tlast <= in_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (in_ready && in_valid) begin
       m_axis_tdata <= in_data;
-      m_axis_tlast <= in_last;
     end
   end
 

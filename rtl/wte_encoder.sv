@@ -11,6 +11,7 @@ module wte_encoder #(
   input  logic         update_walk,
   input  logic         update_stale,
   input  logic [19:0]  update_timestamp,
+  input  logic [19:0]  update_time_delta,
   input  logic [15:0]  update_atoms,
   input  logic [4:0]   update_atom_count,
   input  logic [44:0]  update_addr,
@@ -27,8 +28,7 @@ module wte_encoder #(
   output logic [5:0]   pkt_len,
   output logic         pkt_full,
   output logic         pkt_stale,
-  output logic [5:0]   pkt_warp,
-  output logic         pkt_walk
+  output logic [5:0]   pkt_warp
 );
 
   localparam logic [1:0] SM_INDEX = 2'(LANE);
@@ -67,7 +67,7 @@ module wte_encoder #(
   always_comb begin
     timestamp_length = 3'd1;
     for (int i = 3; i < 20; i++)
-      if (update_timestamp[i])
+      if (update_time_delta[i])
         timestamp_length = 3'(i / 3 + 1);
   end
 
@@ -77,10 +77,10 @@ module wte_encoder #(
       timestamp_code[19:0] = update_timestamp;
     end else begin
       for (int n = 0; n < 6; n++) begin
-        timestamp_code[4*n +: 3] = update_timestamp[3*n +: 3];
+        timestamp_code[4*n +: 3] = update_time_delta[3*n +: 3];
         timestamp_code[4*n + 3]  = 3'(n) < timestamp_length - 3'd1;
       end
-      timestamp_code[25:24] = update_timestamp[19:18];
+      timestamp_code[25:24] = update_time_delta[19:18];
     end
   end
 
@@ -250,12 +250,12 @@ module wte_encoder #(
   assign addr_field = {101'd0, p4_addr_code} << {p4_addr_position, 2'b00};
   assign mask_field = {124'd0, p4_mask_code} << {p4_mask_position, 2'b00};
 
+  // a walk packet holds queue entries reserved by the walk, so the full-packet admission rule must not drop it
   always_ff @(posedge gated_clk) begin
     pkt_data <= head | atom_field | addr_field | mask_field;
     pkt_len  <= p4_length;
-    pkt_full <= p4_full;
+    pkt_full <= p4_full & ~p4_walk;
     pkt_warp <= p4_warp;
-    pkt_walk <= p4_walk;
   end
 
   // valids and stale flags, a drop marks every later packet of its warp still in flight

@@ -34,7 +34,6 @@ module wte_lane #(
   output logic         pkt_full,
   output logic         pkt_stale,
   output logic [5:0]   pkt_warp,
-  output logic         pkt_walk,
   input  logic         drop_valid,
   input  logic [5:0]   drop_warp,
   input  logic [3:0]   queue_free
@@ -92,6 +91,7 @@ module wte_lane #(
   logic        update_walk;
   logic        update_stale;
   logic [19:0] update_timestamp;
+  logic [19:0] update_time_delta;
   logic [15:0] update_atoms;
   logic [4:0]  update_atom_count;
   logic [44:0] update_addr;
@@ -127,6 +127,7 @@ module wte_lane #(
     .update_walk       (update_walk),
     .update_stale      (update_stale),
     .update_timestamp  (update_timestamp),
+    .update_time_delta (update_time_delta),
     .update_atoms      (update_atoms),
     .update_atom_count (update_atom_count),
     .update_addr       (update_addr),
@@ -147,6 +148,7 @@ module wte_lane #(
     .update_walk       (update_walk),
     .update_stale      (update_stale),
     .update_timestamp  (update_timestamp),
+    .update_time_delta (update_time_delta),
     .update_atoms      (update_atoms),
     .update_atom_count (update_atom_count),
     .update_addr       (update_addr),
@@ -161,8 +163,7 @@ module wte_lane #(
     .pkt_len           (pkt_len),
     .pkt_full          (pkt_full),
     .pkt_stale         (pkt_stale),
-    .pkt_warp          (pkt_warp),
-    .pkt_walk          (pkt_walk)
+    .pkt_warp          (pkt_warp)
   );
 
 endmodule

@@ -12,8 +12,7 @@ module wte_out_fifo (
   output logic         rd_valid,
   input  logic         rd_ready,
   output logic [127:0] rd_data,
-  output logic         rd_last,
-  output logic         link_up_trace
+  output logic         rd_last
 );
 
   function automatic logic [7:0] to_gray(input logic [7:0] value);
@@ -190,7 +189,6 @@ module wte_out_fifo (
   // reset handshake, trace side
   assign clear_read = req_trace && !trace_ack;
   assign read_enabled = !trace_req && !req_trace && !trace_ack;
-  assign link_up_trace = read_enabled;
 
   always_ff @(posedge trace_clk) begin
     if (!trace_rst_n) begin

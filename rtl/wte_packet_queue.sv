@@ -68,7 +68,7 @@ module wte_packet_queue #(
   assign queue_free = (marker_waiting && free_now != 4'd0) ? free_now - 4'd1 : free_now;
   assign marker_write   = marker_waiting & ~link_down & (free >= 4'd2);
   assign space_refused  = (free == 4'd0) | (marker_waiting & (free < 4'd2));
-  assign full_refused   = pkt_full & ((remaining != 4'd0) | ~fifo_below_half);
+  assign full_refused   = pkt_full & ~fifo_below_half;
   assign stale_refused  = pkt_stale & ~pkt_full;
   assign admit          = pkt_valid & ~link_down & ~space_refused & ~full_refused & ~stale_refused;
   assign drop           = pkt_valid & ~admit;
@@ -77,9 +77,18 @@ module wte_packet_queue #(
   // built on a newer full packet, so its drop leaves the warp alone to avoid a chain of resyncs
   assign drop_valid = drop & ~stale_refused;
   assign drop_warp  = pkt_warp;
-  assign drop_pulse = drop;
-  assign enq_pulse  = admit;
   assign empty      = (count == 4'd0) & ~marker_waiting;
+
+  // the counter pulses leave a cycle late to keep the tree's ready off the 48-bit counter increments
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enq_pulse  <= 1'b0;
+      drop_pulse <= 1'b0;
+    end else begin
+      enq_pulse  <= admit;
+      drop_pulse <= drop;
+    end
+  end
 
   // the marker carries a drop of the same cycle, since no packet can enter between them
   logic [15:0]  dropped_total;

@@ -28,6 +28,7 @@ module wte_state_stage (
   output logic        update_walk,
   output logic        update_stale,
   output logic [19:0] update_timestamp,
+  output logic [19:0] update_time_delta,
   output logic [15:0] update_atoms,
   output logic [4:0]  update_atom_count,
   output logic [44:0] update_addr,
@@ -187,7 +188,9 @@ module wte_state_stage (
   logic mask_flag;
   logic delta_packet;
   logic atoms_packet;
+  logic drain_slot;
   logic drain_packet;
+  logic drain_aged;
   logic packet_valid;
   logic packet_stale;
   logic [3:0] packet_type;
@@ -200,13 +203,18 @@ module wte_state_stage (
   assign mask_flag    = delta_case & (p1_mask != current_mask);
   assign delta_packet = address_flag | mask_flag;
   assign atoms_packet = delta_case & ~delta_packet & appended_count[4];
-  assign drain_packet = (reject_event | p1_walk) & pending_nonzero;
+  assign drain_slot   = reject_event | p1_walk;
+  assign drain_packet = drain_slot & pending_nonzero;
+  assign drain_aged   = drain_slot & warp_synced & ~warp_recent;
   assign packet_valid = full_case | delta_packet | atoms_packet | drain_packet;
   assign packet_stale = drop_valid & (drop_warp == p1_warp);
 
+  // pending atoms of a warp that is not recent leave in a full packet, since their delta could alias
   always_comb begin
     if (full_case)
       packet_type = {3'b001, pending_nonzero};
+    else if (drain_aged)
+      packet_type = 4'h3;
     else if (delta_packet)
       packet_type = {1'b1, mask_flag, address_flag, appended_count != 5'd0};
     else
@@ -256,7 +264,7 @@ module wte_state_stage (
     update_type       <= packet_type;
     update_walk       <= p1_walk;
     update_stale      <= packet_stale;
-    update_timestamp  <= full_case ? p1_timestamp : p1_timestamp - current_timestamp;
+    update_time_delta <= p1_timestamp - current_timestamp;
     update_atoms      <= delta_case ? appended_atoms : current_atoms;
     update_atom_count <= delta_case ? appended_count : pending_count;
     update_addr_old   <= current_addr;
@@ -264,8 +272,11 @@ module wte_state_stage (
   end
 
   assign update_warp = p2_warp;
-  assign update_addr = p2_state[44:0];
-  assign update_mask = p2_state[76:45];
+  // a packet always leaves the event's timestamp in the state, so full packets take it from there
+  // and the full-packet decision stays off the subtractor
+  assign update_timestamp = p2_state[96:77];
+  assign update_addr      = p2_state[44:0];
+  assign update_mask      = p2_state[76:45];
 
   // a full packet sets its warp, which wins over a drop of an older packet in the same cycle
   logic [63:0] warp_select;
