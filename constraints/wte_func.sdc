@@ -73,6 +73,11 @@ set_output_delay {*}$cfg_outside -min 0 $control_outputs
 # raw resets
 # Each raw reset is asynchronous to its clock and reaches only the first stage of its own synchronizer.
 # The bound keeps the wire short, and the hold check is removed because the synchronizer absorbs any arrival.
+# Each raw reset is referred to its own clock so that the timer checks the path at all; the bound below
+# replaces the single-cycle requirement that this reference alone would set.
+set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
+set_input_delay {*}$cfg_outside 0 [get_ports cfg_rst_n]
+set_input_delay {*}$trace_outside 0 [get_ports trace_rst_n]
 set reset_first_stages [get_pins {u_core_rst_sync.sync_stage1*/D u_cfg_rst_sync.sync_stage1*/D u_trace_rst_sync.sync_stage1*/D}]
 set_max_delay 1000 -ignore_clock_latency -from $reset_inputs -to $reset_first_stages
 set_false_path -hold -from $reset_inputs -to $reset_first_stages
