@@ -67,3 +67,6 @@ wrappers-fault: $(WRAPPER_FAULT_SOURCES)
 	@if $(SIM) sim $(WRAPPER_FAULT_SOURCES) --top wrappers_tb --seed 1 > build/wte/wrappers/fault.log 2>&1; then \
 	  echo "wrappers-fault: the wrong model passed"; exit 1; \
 	else grep -E '^FAIL|failed' build/wte/wrappers/fault.log; echo "wrappers-fault: the wrong model failed, as it must"; fi
+
+# four-state run of a testbench: $(call sim_run,SOURCES,TOP,LOG)
+sim_run = $(SIM) sim $(1) --top $(2) --seed 1 > $(3) 2>&1
