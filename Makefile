@@ -62,3 +62,112 @@ signoff: $(SYNTH_NETLIST) $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds
 # continuous integration
 .PHONY: ci
 ci: bench wrappers synth place check-floorplan early lec-placed
+
+# own sign-off scripts
+# these cover the targets that the sign-off command does not measure, and CHECK_LAYOUT names the
+# layout stage they read, the routed one unless given (CHECK_LAYOUT=4_place before routing).
+CHECK_LAYOUT ?= 6_final
+CHECK_LAYOUT_ODB = $(PNR_DIR)/$(CHECK_LAYOUT).odb
+CHECK_LAYOUT_DEF = $(PNR_DIR)/$(CHECK_LAYOUT).def
+OWN_DIR := build/wte/own
+OPEN_CHECK = PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_init -threads 1
+SIM_CELL_LIBS := $(foreach lib,$(KIT_LIBS),$(if $(findstring _RVT_,$(lib))$(findstring fakeregfile,$(lib)),,$(lib)))
+SIM_MODELS := models/ICGx1_ASAP7_75t_L.v models/fakeregfile_64x64.v models/fakeregfile_128x64.v
+VERILATOR_OPTIONS := --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  --x-initial unique --x-assign unique
+
+.PHONY: own-checks own-checks-cases scan-shift scan-shift-cases xprop xprop-cases slvt-share slvt-share-cases \
+  utilization utilization-cases
+own-checks: scan-shift xprop slvt-share utilization
+own-checks-cases: scan-shift-cases xprop-cases slvt-share-cases utilization-cases
+
+# gate models from the Liberty functions of the LVT and SLVT cells
+# the reader skips the clock gates, whose latch Liberty gives as a state table, so every size of
+# clock gate gets a copy of the project's own model
+$(OWN_DIR)/cells.v: $(SIM_CELL_LIBS) models/ICGx1_ASAP7_75t_L.v
+	@mkdir -p $(OWN_DIR)
+	yosys -q -l $(OWN_DIR)/cells.log -p "$(foreach lib,$(SIM_CELL_LIBS),read_liberty -ignore_miss_func $(lib);) \
+	  write_verilog -noattr $@.tmp"
+	for gate in $$(zcat -f $(SIM_CELL_LIBS) | sed -n 's/^ *cell *( *\(ICG[A-Za-z0-9_]*\).*/\1/p' | sort -u); do \
+	  [ $$gate = ICGx1_ASAP7_75t_L ] || sed "s/ICGx1_ASAP7_75t_L/$$gate/" models/ICGx1_ASAP7_75t_L.v >> $@.tmp; \
+	done
+	mv $@.tmp $@
+
+# scan shift through every chain
+SCAN_DIR = $(OWN_DIR)/scan_$(CHECK_LAYOUT)
+
+$(SCAN_DIR)/wte.v: $(CHECK_LAYOUT_ODB) scripts/scan_chains.tcl
+	@mkdir -p $(SCAN_DIR)
+	SCAN_DEF=$(CHECK_LAYOUT_DEF) SCAN_TABLE=$(SCAN_DIR)/chains.txt SCAN_NETLIST=$@ $(OPEN_CHECK) scripts/scan_chains.tcl \
+	  > $(SCAN_DIR)/chains.log 2>&1 || (grep -v '^\[INFO' $(SCAN_DIR)/chains.log; exit 1)
+
+define scan_shift_run
+verilator $(VERILATOR_OPTIONS) --top-module scan_shift_tb --Mdir $(1)/obj -o scan_shift_tb \
+  $(OWN_DIR)/cells.v $(SIM_MODELS) $(1)/wte.v tests/scan_shift_tb.sv > $(1)/verilator.log 2>&1 \
+  || { tail -20 $(1)/verilator.log; exit 1; }; \
+$(1)/obj/scan_shift_tb +chains=$(1)/chains.txt +verilator+rand+reset+2 +verilator+seed+1 > $(1)/run.log 2>&1; \
+  status=$$?; grep -E 'scan_shift: (chain [0-9]+,|PASS|FAIL)|Fatal' $(1)/run.log; exit $$status
+endef
+
+scan-shift: $(SCAN_DIR)/wte.v $(OWN_DIR)/cells.v $(SIM_MODELS) tests/scan_shift_tb.sv
+	@$(call scan_shift_run,$(SCAN_DIR))
+
+# a netlist with chain 5 cut from its scan input must fail on that chain
+scan-shift-cases: $(CHECK_LAYOUT_ODB) scripts/scan_chains.tcl $(OWN_DIR)/cells.v $(SIM_MODELS) tests/scan_shift_tb.sv \
+    tests/cases/scan_shift/cut_chain.tcl
+	@mkdir -p $(SCAN_DIR)/cut_chain
+	@SCAN_DEF=$(CHECK_LAYOUT_DEF) SCAN_TABLE=$(SCAN_DIR)/cut_chain/chains.txt SCAN_NETLIST=$(SCAN_DIR)/cut_chain/wte.v \
+	  SCAN_CASE=tests/cases/scan_shift/cut_chain.tcl $(OPEN_CHECK) scripts/scan_chains.tcl > $(SCAN_DIR)/cut_chain/chains.log 2>&1 \
+	  || { echo "case cut_chain: no netlist was written"; grep -v '^\[INFO' $(SCAN_DIR)/cut_chain/chains.log; exit 1; }
+	@if ( $(call scan_shift_run,$(SCAN_DIR)/cut_chain) ) > $(SCAN_DIR)/cut_chain/case.log 2>&1; then \
+	  echo "case cut_chain: the check passed a cut chain"; exit 1; fi
+	@grep -q 'scan_shift: chain 5, .* [1-9][0-9]* wrong' $(SCAN_DIR)/cut_chain/case.log \
+	  && echo "case cut_chain: chain 5 failed, as it must" \
+	  || { echo "case cut_chain: the check failed, but not on chain 5"; tail -5 $(SCAN_DIR)/cut_chain/case.log; exit 1; }
+
+# four-state simulation of the RTL from unknown flops and memories
+XPROP_SOURCES = $(RTL_FILES) $(wildcard models/*.v) tests/xprop_tb.sv
+
+xprop: $(XPROP_SOURCES)
+	@mkdir -p $(OWN_DIR)
+	$(call sim_run,$(XPROP_SOURCES),xprop_tb,$(OWN_DIR)/xprop.log); status=$$?; \
+	  grep '^xprop:' $(OWN_DIR)/xprop.log; exit $$status
+
+# each patch takes out a reset or a qualifier and must leave an output unknown
+xprop-cases: $(XPROP_SOURCES) $(wildcard tests/cases/xprop/*.patch)
+	@for patch in tests/cases/xprop/*.patch; do \
+	  name=$$(basename $$patch .patch); \
+	  copy=$(OWN_DIR)/xprop_$$name; \
+	  rm -rf $$copy && mkdir -p $$copy && cp -r rtl $$copy/ && patch -s -d $$copy -p1 < $$patch || exit 1; \
+	  if $(call sim_run,$(addprefix $$copy/,$(RTL_FILES)) $(wildcard models/*.v) tests/xprop_tb.sv,xprop_tb,$$copy/xprop.log); then \
+	    echo "case $$name: the check passed a missing reset"; exit 1; \
+	  fi; \
+	  grep -q 'output was unknown after reset' $$copy/xprop.log \
+	    && echo "case $$name: failed as expected" \
+	    || { echo "case $$name: the check failed for another reason"; tail -5 $$copy/xprop.log; exit 1; }; \
+	done
+
+# layout checks, each with the known faults under tests/cases
+define layout_check
+$(1): $$(CHECK_LAYOUT_ODB) scripts/$(2).tcl
+	@mkdir -p $$(OWN_DIR)
+	@CHECK_DEF=$$(CHECK_LAYOUT_DEF) $$(OPEN_CHECK) scripts/$(2).tcl > $$(OWN_DIR)/$(2).$$(CHECK_LAYOUT).log 2>&1; status=$$$$?; \
+	  grep -E '^[a-z]+: |^FAIL' $$(OWN_DIR)/$(2).$$(CHECK_LAYOUT).log; exit $$$$status
+
+$(1)-cases: $$(CHECK_LAYOUT_ODB) scripts/$(2).tcl
+	@mkdir -p $$(OWN_DIR)
+	@for case in tests/cases/$(2)/*.tcl; do \
+	  name=$$$$(basename $$$$case .tcl); \
+	  expected=$$$$(sed -n 's/^# expect: //p' $$$$case); \
+	  log=$$(OWN_DIR)/$(2).$$$$name.log; \
+	  if CHECK_DEF=$$(CHECK_LAYOUT_DEF) CHECK_CASE=$$$$case $$(OPEN_CHECK) scripts/$(2).tcl > $$$$log 2>&1; then \
+	    echo "case $$$$name: the check passed a known fault"; exit 1; \
+	  fi; \
+	  if [ -z "$$$$expected" ] || ! grep -qE "^FAIL: .*$$$$expected" $$$$log; then \
+	    echo "case $$$$name: the check failed without '$$$$expected'"; grep '^FAIL\|rror' $$$$log; exit 1; \
+	  fi; \
+	  echo "case $$$$name: failed as expected"; \
+	done
+endef
+$(eval $(call layout_check,slvt-share,slvt_share))
+$(eval $(call layout_check,utilization,utilization))
