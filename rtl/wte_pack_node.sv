@@ -72,7 +72,19 @@ module wte_pack_node (
   assign empty = !out_valid;
 
   // the shift above relies on every nibble above a packet's length being zero
-  a_clean: assert property (@(posedge clk) !rst_n || !a_valid || (a_data >> {a_len, 2'b00}) == '0);
-  b_clean: assert property (@(posedge clk) !rst_n || !b_valid || (b_data >> {b_len, 2'b00}) == '0);
+  // The checks wait for a first reset, because flops start unknown or at random in simulation.
+  // reset_seen feeds only the checks, so synthesis drops it.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_clean: assert property (@(posedge clk) !(reset_seen === 1'b1 && rst_n === 1'b1 && a_valid === 1'b1) || (a_data >> {a_len, 2'b00}) == '0);
+  b_clean: assert property (@(posedge clk) !(reset_seen === 1'b1 && rst_n === 1'b1 && b_valid === 1'b1) || (b_data >> {b_len, 2'b00}) == '0);
 
 endmodule
