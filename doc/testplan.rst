@@ -25,6 +25,11 @@ the warps eight core cycles ahead of a reset, because events that close to it
 may still be in the lanes when it lands. Where no drop may occur, the drop
 counters must not move and nothing may be missing.
 
+A full packet for a warp that the model holds synced is an error, with one
+exception. After a core or trace reset, a full packet whose event was taken
+before ``STATUS.LINK_UP`` was read back as 1 may be followed by a full packet
+for the warp's next event.
+
 At quiet points the bench drains the stream and reads the counters.
 ``SMn_EVENTS`` must equal the events taken while the capture ran.
 ``SMn_PACKETS`` must equal the decoded packets, ``SMn_DROPS`` must equal the
@@ -36,10 +41,18 @@ Settings that the lanes use are written while the bench holds its events off.
 Events resume in the third core cycle after the write response, the first
 cycle in which the specification fixes the outcome.
 
+Registers and memories may start from any value. The bench holds
+``m_axis_tready`` low until the first resets have been released, judges the
+ready outputs only from the fourth cycle of a reset on, and waits for
+``STATUS.LINK_UP`` before it starts. The first beat of a run must be a sync
+beat.
+
 Every run also checks the following:
 
 - the sync beat format and the periodic sync interval (at most
-  ``SYNC_INTERVAL`` beats and the padded partial beat between sync beats),
+  ``SYNC_INTERVAL`` + 3 beats between sync beats, and no sync beat after fewer
+  than ``SYNC_INTERVAL`` - 1 beats unless a reset or capture start came in
+  the last 3,000 core cycles),
 - that an offered beat stays valid and unchanged until it is taken,
 - that ``smN_ev_ready`` and the AXI4-Lite ready outputs are low in their
   domain's reset, and that ``smN_ev_ready`` is high outside it,
@@ -84,12 +97,20 @@ source, so a run repeats exactly in any simulator.
        (design review R4).
    * - ``overflow``
      - Capture start at rated load with every warp unsynced, which must reach
-       zero drops within 4000 cycles. A 2 us stall of the stream at
-       full load, then a window with zero drops (design review R2). One SM at one
-       packet per cycle after a short stall, which must stop dropping.
+       zero drops within 5,600 cycles. Syncing 256 warps takes 256 full
+       packets of 112 bits, and the rated load leaves 6.4 bits per core cycle
+       for them, which gives 4,480 cycles. A quarter more covers the polling
+       of the drop counters. A 2 us stall of the stream at full load, which
+       must stop dropping within the same bound, then a window with zero
+       drops (design review R2). One SM at one packet per cycle after a short
+       stall, which must stop dropping within 2,000 cycles.
    * - ``flush``
      - Flush while all four SMs send at full rate, a flush with nothing
-       pending, and a capture start written during a walk (design review R5). Every
+       pending, and a capture start written during a walk (design review R5).
+       A flush with two atoms pending in each of the 256 warps and the stream
+       running, which must set ``FLUSH_DONE`` within 155 core cycles of the
+       write response (about 115 at a queue depth of 4, and a third more for
+       the polling), printed as ``FIGURE flush_cycles``. Every
        warp of every SM with 15 pending atoms and the stream stalled. Here
        ``FLUSH_DONE`` stays low while the walk cannot finish, no walk packet
        is dropped, and at most a FIFO's worth of beats follow ``FLUSH_DONE``.
@@ -112,7 +133,10 @@ source, so a run repeats exactly in any simulator.
      - Events just before, on and just after a half-range boundary, and
        deltas of 2^20 - 1, 2^20 and 2^20 + 1 (design review R7). An SM idle for a
        whole timestamp range, then a warp it saw recently, which must send a
-       full packet.
+       full packet. Warps with pending atoms that are no longer recent, whose
+       atoms leave in full packets with atoms (type 0x3) from a filtered
+       event and from a flush walk, beside a recent warp whose walk packet is
+       an atom packet.
    * - ``axil``
      - Reset values, DECERR reads and writes on unmapped addresses, writes to
        read-only registers, ``wstrb``, unused bits, address and data in either
@@ -130,10 +154,9 @@ choice.
   has type 0x2, because an atom field holds 1 to 16 atoms.
 - An event sees the age vectors after the rotation of its own cycle, and its
   packet then sets ``seen_current``.
-- A walk packet takes the current timestamp as the warp's ``last_ts``.
-- A waiting overflow marker is written alone when no packet arrives, so
-  every drop is reported once the stream is quiet.
+- The full packet with atoms of a filtered event carries the event's
+  timestamp. The walk's packets may carry any timestamp from the flush write
+  to the moment they are decoded. Whether a walked warp is recent is taken
+  from the age vectors at the flush write.
 - At most 15 atoms can be pending, since the sixteenth sends an atom packet.
   The flush case with every warp full of atoms therefore uses 15.
-- When ``SYNC_INTERVAL`` beats have been written, the partly filled beat is
-  padded and written, and the sync beat follows it.

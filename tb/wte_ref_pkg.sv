@@ -56,6 +56,10 @@ package wte_ref_pkg;
 
   localparam longint OPEN_REGION = 64'sh7fff_ffff_ffff_ffff;
 
+  // core cycles within which a reset or capture start explains a sync beat,
+  // enough for a sync beat to pass a stalled stream
+  localparam longint SYNC_CAUSE_REACH = 3000;
+
   function automatic packet_t empty_packet();
     packet_t p;
     p.ptype = 0;
@@ -260,35 +264,36 @@ package wte_ref_pkg;
       return 0;
     end
 
-    if (it.kind == ITEM_FLUSH) begin
-      if (!st.synced || st.atom_count == 0)
-        return 0;
-      p.ptype = 4'h9;
-      p.atom_count = st.atom_count;
-      p.atoms = st.atoms;
-      st.atom_count = 0;
-      st.atoms = 0;
-      st.seen = 1;
-      st.seen_rotation = it.rotation;
-      return 2;
-    end
+    recent = st.seen && (it.rotation - st.seen_rotation <= 1);
 
-    if (!it.pass) begin
+    // pending atoms that no event of their own carries
+    if (it.kind == ITEM_FLUSH || !it.pass) begin
       int result = 0;
       if (st.synced && st.atom_count > 0) begin
-        p.ptype = 4'h9;
-        p.ts = it.ts - st.last_ts;
+        if (recent) begin
+          p.ptype = 4'h9;
+          p.ts = it.ts - st.last_ts;
+        end else begin
+          p.ptype = 4'h3;
+          p.ts = it.ts;
+          p.addr = st.last_addr;
+          p.mask = st.last_mask;
+        end
         p.atom_count = st.atom_count;
         p.atoms = st.atoms;
         st.seen = 1;
         st.seen_rotation = it.rotation;
         result = 1;
       end
+      if (it.kind == ITEM_FLUSH) begin
+        st.atom_count = 0;
+        st.atoms = 0;
+        return result == 1 ? 2 : 0;
+      end
       st.synced = 0;
       return result;
     end
 
-    recent = st.seen && (it.rotation - st.seen_rotation <= 1);
     resume = resume_address(it);
 
     if (!st.synced || !recent) begin
@@ -608,6 +613,7 @@ package wte_ref_pkg;
     decoder_view_t view[4][64];
     longint        warp_last_cycle[4][64];
     int            warp_marker_mark[4][64];
+    bit            second_full_allowed[4][64];
     int            last_seq[4];
     int            next_seq[4];
     loss_region_t  regions[$];
@@ -619,12 +625,15 @@ package wte_ref_pkg;
     longint        lost_full;
     longint        lost_delta;
     longint        full_packets;
+    longint        second_full_packets;
     longint        matched;
     int            errors;
     bit            partial_allowed;
     bit            expect_sync;
     int            sync_interval;
     int            beats_since_sync;
+    longint        sync_cause_cycle;
+    longint        now;
     bit [19:0]     current_ts;
     int            watch = -1;
 
@@ -658,17 +667,21 @@ package wte_ref_pkg;
           view[s][w].ts = 0;
           warp_last_cycle[s][w] = -1;
           warp_marker_mark[s][w] = 0;
+          second_full_allowed[s][w] = 0;
         end
       end
       matched = 0;
       lost_full = 0;
       lost_delta = 0;
       full_packets = 0;
+      second_full_packets = 0;
       errors = 0;
       partial_allowed = 0;
       expect_sync = 0;
       sync_interval = -1;
       beats_since_sync = 0;
+      sync_cause_cycle = 0;
+      now = 0;
       current_ts = 0;
       window_start = OPEN_REGION;
       window_stop = OPEN_REGION;
@@ -697,6 +710,7 @@ package wte_ref_pkg;
       item_t it = empty_item();
       it.kind = ITEM_CLEAR;
       it.cycle = cycle;
+      sync_cause_cycle = now;
       for (int s = 0; s < 4; s++) begin
         it.seq = next_seq[s];
         for (int w = 0; w < 64; w++) begin
@@ -735,6 +749,13 @@ package wte_ref_pkg;
         regions[$].stop = cycle;
     endfunction
 
+    function bit in_loss_region(longint cycle);
+      foreach (regions[i])
+        if (cycle >= regions[i].start && cycle <= regions[i].stop)
+          return 1;
+      return 0;
+    endfunction
+
     function bit loss_allowed(int s, int w, item_t it);
       if (markers[s] != warp_marker_mark[s][w])
         return 1;
@@ -770,11 +791,16 @@ package wte_ref_pkg;
       if (expect_sync && !last)
         fail($sformatf("beat %0d is not the sync beat that must follow", decoder.beats + 1));
       expect_sync = 0;
+      // a periodic sync beat may trail its interval by the three beats in assembly
       if (last) begin
+        if (sync_interval > 0 && beats_since_sync > 0 && beats_since_sync < sync_interval - 1
+            && now - sync_cause_cycle > SYNC_CAUSE_REACH)
+          fail($sformatf("sync beat after %0d beats with no reset or capture start, interval %0d",
+                         beats_since_sync, sync_interval));
         beats_since_sync = 0;
       end else begin
         beats_since_sync++;
-        if (sync_interval > 0 && beats_since_sync > sync_interval + 1)
+        if (sync_interval > 0 && beats_since_sync > sync_interval + 3)
           fail($sformatf("%0d beats without a sync beat, interval %0d", beats_since_sync, sync_interval));
       end
       discarded = decoder.push_beat(data, last);
@@ -873,8 +899,11 @@ package wte_ref_pkg;
         popped.push_back(it);
         cleared.synced = 0;
         if (model_step(cleared, it, s, w, expected) == 1 && packets_match(expected, p, 0)) begin
-          fail($sformatf("SM%0d warp %0d: full packet [%s] for %s although every earlier packet of the warp arrived",
-                         s, w, packet_text(p), item_text(it)));
+          if (second_full_allowed[s][w])
+            second_full_packets++;
+          else
+            fail($sformatf("SM%0d warp %0d: full packet [%s] for %s although every earlier packet of the warp arrived",
+                           s, w, packet_text(p), item_text(it)));
           state[s][w] = cleared;
           accept(s, w, it, p);
           return 1;
@@ -897,7 +926,26 @@ package wte_ref_pkg;
       warp_last_cycle[s][w] = it.cycle;
       warp_marker_mark[s][w] = markers[s];
 
-      if (is_full(p.ptype)) begin
+      // a full packet built while the link was down leaves its warp unsynced,
+      // so the warp's next packet may be full as well
+      second_full_allowed[s][w] = is_full(p.ptype) && it.kind == ITEM_EVENT && it.pass && in_loss_region(it.cycle);
+
+      if (is_full(p.ptype) && (it.kind == ITEM_FLUSH || !it.pass)) begin
+        full_packets++;
+        if (v.valid && (p.addr != v.addr || p.mask != v.mask))
+          fail({"full packet of pending atoms does not hold the last address and mask: ", where});
+        if (it.kind == ITEM_FLUSH) begin
+          if (20'(p.ts - it.ts) > 20'(current_ts - it.ts))
+            fail($sformatf("walk packet timestamp %05h outside %05h..%05h: %s", p.ts, it.ts, current_ts, where));
+          state[s][w].last_ts = p.ts;
+        end else if (p.ts != it.ts) begin
+          fail({"full packet of a filtered event does not hold its timestamp: ", where});
+        end
+        v.valid = it.kind == ITEM_FLUSH;
+        v.addr = p.addr;
+        v.mask = p.mask;
+        v.ts = p.ts;
+      end else if (is_full(p.ptype)) begin
         full_packets++;
         v.valid = 1;
         v.addr = p.addr;

@@ -49,6 +49,7 @@ module wte_tb;
   logic cfg_rst_n = 0;
   logic trace_rst_n = 0;
   bit   clocks_running = 0;
+  bit   resets_applied = 0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -452,6 +453,7 @@ module wte_tb;
       rotation++;
     ts_previous = ts_value;
     scoreboard.current_ts = ts_value;
+    scoreboard.now = cycle;
 
     sm_timestamp = ts_value;
     for (int s = 0; s < 4; s++) begin
@@ -492,11 +494,16 @@ module wte_tb;
         error("offered beat changed before it was taken");
     end
 
-    case (ready_mode)
-      READY_HIGH: m_axis_tready = 1;
-      READY_LOW: m_axis_tready = 0;
-      default: m_axis_tready = ready_rng.chance(ready_chance);
-    endcase
+    // no beat is taken before the first resets have acted, since the
+    // registers start from any value
+    if (!resets_applied)
+      m_axis_tready = 0;
+    else
+      case (ready_mode)
+        READY_HIGH: m_axis_tready = 1;
+        READY_LOW: m_axis_tready = 0;
+        default: m_axis_tready = ready_rng.chance(ready_chance);
+      endcase
 
     accept = m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1;
     if (accept) begin
@@ -812,11 +819,14 @@ module wte_tb;
     trace_rst_n = 0;
     clocks_running = 1;
     repeat (8) @(posedge core_clk);
-    @(posedge core_clk) core_rst_n <= 1;
-    @(posedge cfg_clk) cfg_rst_n <= 1;
-    @(posedge trace_clk) trace_rst_n <= 1;
-    repeat (8) @(posedge core_clk);
+    @(negedge core_clk) core_rst_n = 1;
+    @(negedge cfg_clk) cfg_rst_n = 1;
+    @(negedge trace_clk) trace_rst_n = 1;
+    resets_applied = 1;
+    scoreboard.expect_sync = 1;
     scoreboard.sync_interval = 4096;
+    wait_link_up(2000);
+    repeat (8) @(posedge core_clk);
   endtask
 
   task automatic wait_link_up(int limit);
@@ -928,18 +938,20 @@ module wte_tb;
     // offered beat held across the reset
     ready_mode = READY_LOW;
     wait_cycles(60);
-    @(posedge core_clk);
+    @(negedge core_clk);
     offered_valid = m_axis_tvalid === 1'b1;
     offered = m_axis_tdata;
     if (!offered_valid)
       error("no beat offered before the core reset");
-    core_rst_n <= 0;
+    core_rst_n = 0;
     scoreboard.begin_loss(cycle - reset_reach);
     scoreboard.add_clear(cycle - reset_reach);
     sync_after_offered = 1;
     wait_cycles(12);
-    @(posedge core_clk) core_rst_n <= 1;
+    @(negedge core_clk) core_rst_n = 1;
+    wait_link_up(2000);
     scoreboard.end_loss(cycle);
+    $display("core reset from cycle %0d, link up by cycle %0d", scoreboard.regions[$].start + reset_reach, cycle);
     wait_cycles(40);
     if (m_axis_tvalid !== 1'b1 || m_axis_tdata !== offered)
       error("offered beat lost or changed over the core reset");
@@ -979,15 +991,16 @@ module wte_tb;
 
     ready_mode = READY_LOW;
     wait_cycles(60);
-    @(posedge trace_clk) trace_rst_n <= 0;
+    @(negedge trace_clk) trace_rst_n = 0;
     scoreboard.begin_loss(cycle - reset_reach);
     scoreboard.add_clear(cycle - reset_reach);
     scoreboard.expect_sync = 1;
-    repeat (12) @(posedge trace_clk);
-    trace_rst_n <= 1;
+    repeat (12) @(negedge trace_clk);
+    trace_rst_n = 1;
     ready_mode = READY_HIGH;
     wait_link_up(2000);
     scoreboard.end_loss(cycle);
+    $display("trace reset from cycle %0d, link up by cycle %0d", scoreboard.regions[$].start + reset_reach, cycle);
     wait_cycles(3000);
     pause_events();
     drain("after trace reset");
@@ -1054,6 +1067,11 @@ module wte_tb;
       error($sformatf("%s: %0d drops in a window that must have none", label, second - first));
   endtask
 
+  // 256 full packets of 112 bits in the 6.4 bits per core cycle that the
+  // rated load leaves, and a quarter more for the polling and the drops
+  localparam int RESYNC_CYCLES = 256 * 112 * 10 / 64;
+  localparam int RESYNC_LIMIT = RESYNC_CYCLES * 5 / 4;
+
   task automatic run_overflow();
     longint settled;
 
@@ -1063,7 +1081,7 @@ module wte_tb;
       gen_rate[s] = 256;
     start_capture();
     resume_events();
-    wait_drops_settle("capture start at rated load", 4000, settled);
+    wait_drops_settle("capture start at rated load", RESYNC_LIMIT, settled);
     $display("drops stop %0d cycles after a capture start at rated load", settled);
     expect_no_drops("after the capture start", 1500);
 
@@ -1071,7 +1089,7 @@ module wte_tb;
     ready_mode = READY_LOW;
     wait_cycles(2000);
     ready_mode = READY_HIGH;
-    wait_drops_settle("after a 2 us stall", 4000, settled);
+    wait_drops_settle("after a 2 us stall", RESYNC_LIMIT, settled);
     $display("drops stop %0d cycles after a 2 us stall", settled);
     expect_no_drops("after the stall", 1500);
 
@@ -1176,12 +1194,12 @@ module wte_tb;
 
     // the capture stops when the reset lands, so events are held off around it
     pause_events();
-    @(posedge cfg_clk) cfg_rst_n <= 0;
+    @(negedge cfg_clk) cfg_rst_n = 0;
     repeat (6) @(posedge cfg_clk);
     fork
       begin
-        repeat (2) @(posedge cfg_clk);
-        cfg_rst_n <= 1;
+        repeat (2) @(negedge cfg_clk);
+        cfg_rst_n = 1;
       end
       axil_read(ADDR_WARP_MASK_LO, data, resp);
     join
@@ -1252,8 +1270,13 @@ module wte_tb;
     scoreboard.add_flush(cycle, ts_low, rotation_at);
   endtask
 
+  // about 115 cycles at the planned queue depth of 4, with a third more for
+  // the status polling
+  localparam int FLUSH_LIMIT = 155;
+
   task automatic run_flush();
     longint done_cycle;
+    longint flush_cycle;
     longint beats_at_done;
     longint drops_first;
     longint drops_second;
@@ -1316,6 +1339,31 @@ module wte_tb;
     for (int s = 0; s < 4; s++)
       gen_rate[s] = 0;
     drain("64 warps synced");
+
+    // flush time with two atoms pending in every warp and the stream running
+    for (int round = 0; round < 2; round++)
+      for (int w = 0; w < 64; w++) begin
+        step_t st = idle_step();
+        for (int s = 0; s < 4; s++)
+          st.ev[s] = make_direct(s, (w + 16 * s) % 64, round == 0);
+        plan.push_back(st);
+      end
+    wait_plan();
+    flush_now();
+    flush_cycle = response_cycle;
+    poll_flush_done(3000, done_cycle);
+    $display("FIGURE flush_cycles %0d", done_cycle - flush_cycle);
+    if (done_cycle - flush_cycle > FLUSH_LIMIT)
+      error($sformatf("flush of 256 warps with atoms took %0d cycles", done_cycle - flush_cycle));
+    drain("flush of two atoms per warp");
+    start_capture();
+    resume_events();
+    for (int s = 0; s < 4; s++)
+      gen_rate[s] = 32;
+    warm_up();
+    for (int s = 0; s < 4; s++)
+      gen_rate[s] = 0;
+    drain("64 warps synced again");
     ready_mode = READY_LOW;
 
     // about 80 beats of returns fill the FIFO and clear every warp's atoms, so
@@ -1368,11 +1416,12 @@ module wte_tb;
       gen_rate[s] = 0;
     drain("before the reset");
 
-    @(posedge core_clk) core_rst_n <= 0;
+    @(negedge core_clk) core_rst_n = 0;
     scoreboard.begin_loss(cycle - reset_reach);
     scoreboard.add_clear(cycle - reset_reach);
     wait_cycles(10);
-    @(posedge core_clk) core_rst_n <= 1;
+    @(negedge core_clk) core_rst_n = 1;
+    wait_link_up(2000);
     scoreboard.end_loss(cycle);
     wait_cycles(40);
 
@@ -1522,6 +1571,7 @@ module wte_tb;
 
   task automatic run_ages();
     bit [19:0] boundary;
+    longint done_cycle;
     for (int s = 0; s < 4; s++)
       gen_warps[s] = 8;
     ts_period = 0;
@@ -1569,6 +1619,39 @@ module wte_tb;
     plan_idle(20);
     paused = 0;
     wait_plan();
+
+    // warps 6 and 7 of every SM keep atoms over more than a timestamp range
+    paused = 1;
+    for (int s = 0; s < 4; s++) begin
+      plan_event(s, make_indirect(s, 6, 4));
+      plan_event(s, make_direct(s, 6, 1));
+      plan_event(s, make_direct(s, 6, 0));
+      plan_event(s, make_indirect(s, 7, 4));
+      plan_event(s, make_direct(s, 7, 1));
+    end
+    plan_ts_to(plan_ts + 20'h6_0000);
+    plan_ts_to(plan_ts + 20'h6_0000);
+    plan_ts_to(plan_ts + 20'h6_0000);
+    plan_idle(4);
+    paused = 0;
+    wait_plan();
+
+    // a filtered event sends them in a full packet with atoms
+    write_setting(ADDR_WARP_MASK_LO, 32'hFFFF_FFBF);
+    paused = 1;
+    plan_ts = ts_value;
+    plan_event(0, make_direct(0, 6, 1));
+    plan_event(1, make_indirect(1, 6, 8));
+    // warp 7 of SM0 is recent again and keeps one atom
+    plan_event(0, make_indirect(0, 7, 4));
+    plan_event(0, make_direct(0, 7, 0));
+    plan_idle(20);
+    paused = 0;
+    wait_plan();
+
+    // the walk sends full packets for the rest, an atom packet for SM0 warp 7
+    flush_now();
+    poll_flush_done(3000, done_cycle);
     drain("ages");
     check_counters("ages");
   endtask
