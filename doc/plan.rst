@@ -238,8 +238,10 @@ equal to 0x4 (type 0x4 in nibble 0, all other bits zero). Every other beat has
   and the tree,
 - once the number of beats written since the last sync beat reaches
   ``SYNC_INTERVAL`` (4096 after reset, 0 turns periodic sync beats off). The
-  beats already being assembled are written first, the last of them padded,
-  so at most ``SYNC_INTERVAL`` + 3 beats stand between two sync beats.
+  packets that the root has already taken are written first, the last beat
+  padded. The root holds fewer than 32 nibbles after each beat it writes and
+  takes at most 160 nibbles in a cycle, so at most 191 nibbles are waiting and
+  at most ``SYNC_INTERVAL`` + 6 beats stand between two sync beats.
 
 A partly filled beat is padded with zero nibbles and written before a sync
 beat, after 16 core cycles without a new packet, and at the end of a flush. A
@@ -263,8 +265,11 @@ to 8), one packet per entry. A packet is dropped only at its queue:
   dropped after this packet's event read the warp's ``synced`` bit (the packet
   was computed against state that the decoder never received).
 
-A dropped packet adds one to the SM's dropped count and to its
-``SMn_DROPS`` counter. It also clears its warp's ``synced`` bit, unless it was
+A dropped packet adds one to the SM's ``SMn_DROPS`` counter and, unless it is
+a full packet refused for FIFO room, to the SM's dropped count that the next
+overflow marker carries. A refused full packet needs no marker, because its
+warp is unsynced and its next full packet shows the gap, and a marker for each
+refusal would take the link bandwidth that the resync needs. It also clears its warp's ``synced`` bit, unless it was
 dropped for the last reason above. Such a packet was already lost with the
 earlier one, and the warp may meanwhile have been synced again by a newer full
 packet. A dropped full packet leaves its warp unsynced. A warp that sends in
