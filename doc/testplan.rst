@@ -19,8 +19,10 @@ with the events.
 
 A predicted packet may be missing only where the specification allows a loss.
 This is the case when an overflow marker of that SM arrives between the warp's
-last packet and the current one, or when a reset may have discarded the
-packet. The warp's next packet must then be a full packet. The model clears
+last packet and the current one, when a reset may have discarded the packet,
+or when it is a full packet of an event, which is refused without a marker
+while the output FIFO holds 64 beats or more. The warp's next packet must then
+be a full packet. The model clears
 the warps eight core cycles ahead of a reset, because events that close to it
 may still be in the lanes when it lands. Where no drop may occur, the drop
 counters must not move and nothing may be missing.
@@ -31,11 +33,27 @@ before ``STATUS.LINK_UP`` was read back as 1 may be followed by a full packet
 for the warp's next event.
 
 At quiet points the bench drains the stream and reads the counters.
-``SMn_EVENTS`` must equal the events taken while the capture ran.
-``SMn_PACKETS`` must equal the decoded packets, ``SMn_DROPS`` must equal the
-sum of the marker counts, and ``BEATS`` must equal the accepted beats. Across
-a trace reset only events and drops are compared, because the discarded
-packets and beats were already counted.
+``SMn_EVENTS`` must equal the events taken while the capture ran,
+``SMn_PACKETS`` the decoded packets and ``BEATS`` the accepted beats.
+
+``SMn_DROPS`` is held to the packets that the stream lacks. For each gap in a
+warp's packets the model counts the events whose packets never arrived before
+the warp's next full packet. The first missing packet is always a drop. An
+event less than eight core cycles behind a missing packet may still have read
+the state that the lost packet wrote, with the warp synced, so it is counted
+once with that state and once unsynced. This gives a lowest and a highest
+count. The checks per SM are these:
+
+- the sum of the marker counts is at most ``SMn_DROPS``,
+- ``SMn_DROPS`` lies between the lowest and the highest count,
+- the drops beyond the marker counts are at most the missing full packets,
+  since only a full packet is refused for FIFO room,
+- the marker counts cover every gap whose first missing packet is a delta or
+  atom packet.
+
+Across a trace reset only events and drops are compared, and the drops only
+against the highest count, because packets that a reset discards are lost
+but not dropped.
 
 Settings that the lanes use are written while the bench holds its events off.
 Events resume in the third core cycle after the write response, the first
@@ -50,7 +68,7 @@ beat.
 Every run also checks the following:
 
 - the sync beat format and the periodic sync interval (at most
-  ``SYNC_INTERVAL`` + 3 beats between sync beats, and no sync beat after fewer
+  ``SYNC_INTERVAL`` + 6 beats between sync beats, and no sync beat after fewer
   than ``SYNC_INTERVAL`` - 1 beats unless a reset or capture start came in
   the last 3,000 core cycles),
 - that an offered beat stays valid and unchanged until it is taken,
@@ -103,7 +121,12 @@ source, so a run repeats exactly in any simulator.
        of the drop counters. A 2 us stall of the stream at full load, which
        must stop dropping within the same bound, then a window with zero
        drops (design review R2). One SM at one packet per cycle after a short
-       stall, which must stop dropping within 2,000 cycles.
+       stall, which must stop dropping within 2,000 cycles. Then the stalled
+       FIFO is filled to 68 to 110 beats by returns of synced warps and 8
+       warps per SM that never sent are given one event each. Each SM's
+       ``SMn_DROPS`` must grow by exactly 8 with no marker, no beat is
+       written but a periodic sync beat, and the warps' next events must
+       arrive as full packets.
    * - ``flush``
      - Flush while all four SMs send at full rate, a flush with nothing
        pending, and a capture start written during a walk (design review R5).
@@ -111,9 +134,14 @@ source, so a run repeats exactly in any simulator.
        running, which must set ``FLUSH_DONE`` within 155 core cycles of the
        write response (about 115 at a queue depth of 4, and a third more for
        the polling), printed as ``FIGURE flush_cycles``. Every
-       warp of every SM with 15 pending atoms and the stream stalled. Here
-       ``FLUSH_DONE`` stays low while the walk cannot finish, no walk packet
-       is dropped, and at most a FIFO's worth of beats follow ``FLUSH_DONE``.
+       warp of every SM with 15 pending atoms and the stream stalled. The
+       warps are synced first with the stream running, and their packets
+       must arrive, because a full packet would be refused once the FIFO is
+       half full. The stalled FIFO is then filled past 50 beats by returns,
+       so that the walk's 256 packets of at least 40 bits cannot fit, and the
+       atoms are built. ``FLUSH_DONE`` must stay low for 600 cycles. Once the
+       stream runs again all 256 walk packets arrive, none is dropped, and
+       at most a FIFO's worth of beats follow ``FLUSH_DONE``.
    * - ``flush_reset``
      - Flush after a core reset with half the warps active, so that the walk
        meets warps whose state words were never written (design review R6).

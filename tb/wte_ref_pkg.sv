@@ -60,6 +60,10 @@ package wte_ref_pkg;
   // enough for a sync beat to pass a stalled stream
   localparam longint SYNC_CAUSE_REACH = 3000;
 
+  // core cycles behind a dropped packet in which an event may still have read
+  // its warp's synced bit before the drop cleared it
+  localparam longint DROP_REACH = 8;
+
   function automatic packet_t empty_packet();
     packet_t p;
     p.ptype = 0;
@@ -622,6 +626,10 @@ package wte_ref_pkg;
     longint        marker_drops[4];
     longint        packets[4];
     longint        lost_packets[4];
+    longint        lost_low[4];
+    longint        lost_full_high[4];
+    longint        lost_delta_sure[4];
+    longint        walk_packets;
     longint        lost_full;
     longint        lost_delta;
     longint        full_packets;
@@ -650,6 +658,9 @@ package wte_ref_pkg;
         marker_drops[s] = 0;
         packets[s] = 0;
         lost_packets[s] = 0;
+        lost_low[s] = 0;
+        lost_full_high[s] = 0;
+        lost_delta_sure[s] = 0;
         last_seq[s] = -1;
         next_seq[s] = 0;
         for (int w = 0; w < 64; w++) begin
@@ -671,6 +682,7 @@ package wte_ref_pkg;
         end
       end
       matched = 0;
+      walk_packets = 0;
       lost_full = 0;
       lost_delta = 0;
       full_packets = 0;
@@ -756,13 +768,87 @@ package wte_ref_pkg;
       return 0;
     endfunction
 
-    function bit loss_allowed(int s, int w, item_t it);
-      if (markers[s] != warp_marker_mark[s][w])
-        return 1;
+    function bit lost_by_reset(int s, int w, item_t it);
       foreach (regions[i])
         if (regions[i].start >= warp_last_cycle[s][w] && it.cycle <= regions[i].stop)
           return 1;
       return 0;
+    endfunction
+
+    // a full packet of an event may be refused for FIFO room, which sends no
+    // marker, so the drop counters account for it instead
+    function bit loss_allowed(int s, int w, item_t it, packet_t expected);
+      if (markers[s] != warp_marker_mark[s][w])
+        return 1;
+      if (it.kind == ITEM_EVENT && is_full(expected.ptype))
+        return 1;
+      return lost_by_reset(s, w, it);
+    endfunction
+
+    // Bounds the drops behind a gap in a warp's packets. The first packet
+    // missing is a drop. A lost packet's own state write may still be read
+    // as synced by events less than DROP_REACH cycles behind it, which then
+    // follow that state, while later events see the warp unsynced.
+    function void count_loss(int s, int w, warp_state_t start_state, item_t gap[$]);
+      warp_state_t kept = start_state;
+      warp_state_t cut;
+      longint last = -1;
+      bit by_reset = 0;
+      int low = 0;
+      int high = 0;
+      int full_high = 0;
+      foreach (gap[i]) begin
+        item_t it = gap[i];
+        packet_t kept_packet;
+        packet_t cut_packet;
+        int kept_outcome;
+        int cut_outcome;
+        if (last < 0) begin
+          if (model_step(kept, it, s, w, kept_packet) == 0)
+            continue;
+          last = it.cycle;
+          by_reset = lost_by_reset(s, w, it);
+          low++;
+          high++;
+          if (is_full(kept_packet.ptype))
+            full_high++;
+          else if (!by_reset)
+            lost_delta_sure[s]++;
+          cut = kept;
+          cut.synced = 0;
+          continue;
+        end
+        cut_outcome = model_step(cut, it, s, w, cut_packet);
+        if (it.cycle > last + DROP_REACH) begin
+          if (cut_outcome != 0) begin
+            low++;
+            high++;
+            if (is_full(cut_packet.ptype))
+              full_high++;
+            last = it.cycle;
+            kept = cut;
+          end
+          cut.synced = 0;
+          continue;
+        end
+        kept_outcome = model_step(kept, it, s, w, kept_packet);
+        if (kept_outcome != 0 && cut_outcome != 0)
+          low++;
+        if (kept_outcome != 0 || cut_outcome != 0) begin
+          high++;
+          last = it.cycle;
+        end
+        if ((kept_outcome != 0 && is_full(kept_packet.ptype)) || (cut_outcome != 0 && is_full(cut_packet.ptype)))
+          full_high++;
+        if (cut_outcome != 0)
+          kept = cut;
+        cut.synced = 0;
+      end
+      // packets that a reset discarded are not drops
+      if (!by_reset)
+        lost_low[s] += low;
+      lost_packets[s] += high;
+      lost_full_high[s] += full_high;
     endfunction
 
     function bit in_window(item_t it);
@@ -791,7 +877,8 @@ package wte_ref_pkg;
       if (expect_sync && !last)
         fail($sformatf("beat %0d is not the sync beat that must follow", decoder.beats + 1));
       expect_sync = 0;
-      // a periodic sync beat may trail its interval by the three beats in assembly
+      // a periodic sync beat may trail its interval by the six beats that the
+      // root can still hold when the interval is reached
       if (last) begin
         if (sync_interval > 0 && beats_since_sync > 0 && beats_since_sync < sync_interval - 1
             && now - sync_cause_cycle > SYNC_CAUSE_REACH)
@@ -800,7 +887,7 @@ package wte_ref_pkg;
         beats_since_sync = 0;
       end else begin
         beats_since_sync++;
-        if (sync_interval > 0 && beats_since_sync > sync_interval + 3)
+        if (sync_interval > 0 && beats_since_sync > sync_interval + 6)
           fail($sformatf("%0d beats without a sync beat, interval %0d", beats_since_sync, sync_interval));
       end
       discarded = decoder.push_beat(data, last);
@@ -858,13 +945,16 @@ package wte_ref_pkg;
         if (outcome == 0)
           continue;
         if (packets_match(expected, p, outcome == 2)) begin
-          lost_packets[s] += skipped;
+          if (skipped > 0) begin
+            void'(popped.pop_back());
+            count_loss(s, w, start_state, popped);
+          end
           accept(s, w, it, p);
           return;
         end
         if (first_miss == "")
           first_miss = $sformatf("[%s] for %s", packet_text(expected), item_text(it));
-        if (loss_allowed(s, w, it)) begin
+        if (loss_allowed(s, w, it, expected)) begin
           skipped++;
           if (is_full(expected.ptype))
             lost_full++;
@@ -978,6 +1068,8 @@ package wte_ref_pkg;
       end
       view[s][w] = v;
       matched++;
+      if (it.kind == ITEM_FLUSH)
+        walk_packets++;
       if (in_window(it)) begin
         window_packets++;
         window_bits += 4 * p.nibbles;
@@ -987,14 +1079,22 @@ package wte_ref_pkg;
     // every packet still owed must have arrived by now
     function void drain();
       for (int s = 0; s < 4; s++)
-        for (int w = 0; w < 64; w++)
+        for (int w = 0; w < 64; w++) begin
+          warp_state_t start_state = state[s][w];
+          item_t gap[$];
+          int lost = 0;
           while (items[s][w].size() > 0) begin
             item_t it = items[s][w].pop_front();
             packet_t expected;
+            gap.push_back(it);
             if (model_step(state[s][w], it, s, w, expected) == 0)
               continue;
-            if (loss_allowed(s, w, it)) begin
-              lost_packets[s]++;
+            if (loss_allowed(s, w, it, expected)) begin
+              lost++;
+              if (is_full(expected.ptype))
+                lost_full++;
+              else
+                lost_delta++;
               if (in_window(it))
                 window_lost++;
               state[s][w].synced = 0;
@@ -1003,6 +1103,9 @@ package wte_ref_pkg;
             fail($sformatf("SM%0d warp %0d: packet [%s] never arrived, %s", s, w,
                            packet_text(expected), item_text(it)));
           end
+          if (lost > 0)
+            count_loss(s, w, start_state, gap);
+        end
     endfunction
 
   endclass

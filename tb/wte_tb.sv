@@ -767,6 +767,10 @@ module wte_tb;
   longint base_events [4];
   longint base_packets [4];
   longint base_drops [4];
+  longint base_lost_low [4];
+  longint base_lost_high [4];
+  longint base_lost_full [4];
+  longint base_lost_delta [4];
   longint base_beats = 0;
 
   task automatic set_counter_base();
@@ -774,12 +778,36 @@ module wte_tb;
       base_events[s] = events_recorded[s];
       base_packets[s] = scoreboard.packets[s];
       base_drops[s] = scoreboard.marker_drops[s];
+      base_lost_low[s] = scoreboard.lost_low[s];
+      base_lost_high[s] = scoreboard.lost_packets[s];
+      base_lost_full[s] = scoreboard.lost_full_high[s];
+      base_lost_delta[s] = scoreboard.lost_delta_sure[s];
     end
     base_beats = scoreboard.decoder.beats;
   endtask
 
-  // packets and beats that a reset discards were counted, so only events and
-  // drops are compared across a trace reset
+  // Drops are held to the packets that the stream lacks. A full packet refused
+  // for FIFO room is a drop without a marker, so only the drops beyond the
+  // markers may be full packets. Packets and beats that a reset discards were
+  // counted and are no drops, so across a reset the drops are only bounded
+  // from above.
+  task automatic check_drops(input string label, input int s, input longint drops, input bit all);
+    longint markers = scoreboard.marker_drops[s] - base_drops[s];
+    longint low = scoreboard.lost_low[s] - base_lost_low[s];
+    longint high = scoreboard.lost_packets[s] - base_lost_high[s];
+    longint full = scoreboard.lost_full_high[s] - base_lost_full[s];
+    longint delta = scoreboard.lost_delta_sure[s] - base_lost_delta[s];
+    if (markers > drops)
+      error($sformatf("%s: SM%0d markers count %0d, SM%0d_DROPS only %0d", label, s, markers, s, drops));
+    if (drops - markers > full)
+      error($sformatf("%s: SM%0d_DROPS %0d against markers of %0d, but at most %0d lost packets were full",
+                      label, s, drops, markers, full));
+    if (markers < delta)
+      error($sformatf("%s: SM%0d markers count %0d, but %0d delta or atom packets were dropped", label, s, markers, delta));
+    if (drops > high || (all && drops < low))
+      error($sformatf("%s: SM%0d_DROPS %0d, stream lacks %0d to %0d packets", label, s, drops, low, high));
+  endtask
+
   task automatic check_counters(input string label, input bit all = 1);
     longint value;
     for (int s = 0; s < 4; s++) begin
@@ -787,8 +815,7 @@ module wte_tb;
       if (value != events_recorded[s] - base_events[s])
         error($sformatf("%s: SM%0d_EVENTS %0d, bench took %0d", label, s, value, events_recorded[s] - base_events[s]));
       read_counter(12'h110 + 12'(32 * s), value);
-      if (value != scoreboard.marker_drops[s] - base_drops[s])
-        error($sformatf("%s: SM%0d_DROPS %0d, markers count %0d", label, s, value, scoreboard.marker_drops[s] - base_drops[s]));
+      check_drops(label, s, value, all);
       if (!all)
         continue;
       read_counter(12'h108 + 12'(32 * s), value);
@@ -1067,6 +1094,52 @@ module wte_tb;
       error($sformatf("%s: %0d drops in a window that must have none", label, second - first));
   endtask
 
+  // beats written and not yet taken, the stream registers included
+  task automatic read_fifo_level(output longint level);
+    longint written;
+    read_counter(ADDR_BEATS_LO, written);
+    level = written - (scoreboard.decoder.beats - base_beats);
+  endtask
+
+  // One return for each warp with the stream running, checked in the stream.
+  // Four full packets take about 4.4 core cycles of the link, so the returns
+  // are five cycles apart.
+  task automatic sync_warps(input int first, input int count, input string label);
+    ready_mode = READY_HIGH;
+    for (int w = first; w < first + count; w++) begin
+      step_t st = idle_step();
+      for (int s = 0; s < 4; s++)
+        st.ev[s] = make_indirect(s, w, rng.range(4, 24));
+      plan.push_back(st);
+      plan_idle(4);
+    end
+    wait_plan();
+    drain(label);
+    for (int s = 0; s < 4; s++)
+      if (!scoreboard.warps_synced(s, first, count))
+        error($sformatf("%s: SM%0d has warps that are not synced", label, s));
+  endtask
+
+  // Small returns of synced warps fill the stalled FIFO, eight events per SM
+  // between readings so that the level is not overshot by much. Each reading
+  // waits for the lanes and the tree to empty and the last beat to be padded.
+  task automatic fill_fifo(input int first, input int count, input int target, output longint level);
+    int next = 0;
+    read_fifo_level(level);
+    for (int chunk = 0; chunk < 100 && level < target; chunk++) begin
+      for (int k = 0; k < 8; k++) begin
+        step_t st = idle_step();
+        for (int s = 0; s < 4; s++)
+          st.ev[s] = make_indirect(s, first + next, rng.range(1, 3));
+        next = (next + 1) % count;
+        plan.push_back(st);
+      end
+      wait_plan();
+      wait_cycles(30);
+      read_fifo_level(level);
+    end
+  endtask
+
   // 256 full packets of 112 bits in the 6.4 bits per core cycle that the
   // rated load leaves, and a quarter more for the polling and the drops
   localparam int RESYNC_CYCLES = 256 * 112 * 10 / 64;
@@ -1074,6 +1147,11 @@ module wte_tb;
 
   task automatic run_overflow();
     longint settled;
+    longint level;
+    longint level_after;
+    longint drops_before [4];
+    longint markers_before [4];
+    longint lost_before [4];
 
     // a capture at rated load with every warp unsynced
     rated_load();
@@ -1110,6 +1188,63 @@ module wte_tb;
     for (int s = 0; s < 4; s++)
       if (scoreboard.marker_drops[s] == 0)
         error($sformatf("SM%0d never dropped, so the run did not load it", s));
+
+    // Full packets refused for FIFO room are drops that no marker counts.
+    // Warps 32 to 39 have never sent, so each of their events needs a full
+    // packet, and the stalled FIFO is held above 64 beats by returns of warps
+    // 0 to 15.
+    sync_warps(0, 16, "warps synced before the refusals");
+    for (int s = 0; s < 4; s++) begin
+      markers_before[s] = scoreboard.marker_drops[s];
+      lost_before[s] = scoreboard.lost_packets[s];
+      read_counter(12'h110 + 12'(32 * s), drops_before[s]);
+    end
+    ready_mode = READY_LOW;
+    fill_fifo(0, 16, 72, level);
+    if (level < 68 || level > 110)
+      error($sformatf("stalled FIFO holds %0d beats, where 68 to 110 were planned", level));
+    for (int k = 0; k < 8; k++) begin
+      step_t st = idle_step();
+      for (int s = 0; s < 4; s++)
+        st.ev[s] = make_indirect(s, 32 + k, 8);
+      plan.push_back(st);
+      plan_idle(3);
+    end
+    wait_plan();
+    wait_cycles(40);
+    read_fifo_level(level_after);
+    // one periodic sync beat may fall in this time
+    if (level_after > level + 1)
+      error($sformatf("stalled FIFO grew from %0d to %0d beats with every full packet refused", level, level_after));
+    for (int s = 0; s < 4; s++) begin
+      longint drops;
+      read_counter(12'h110 + 12'(32 * s), drops);
+      if (drops - drops_before[s] != 8)
+        error($sformatf("SM%0d_DROPS grew by %0d for 8 refused full packets", s, drops - drops_before[s]));
+    end
+    ready_mode = READY_HIGH;
+    wait_cycles(300);
+
+    // the warps' next events resync them
+    for (int k = 0; k < 8; k++) begin
+      step_t st = idle_step();
+      for (int s = 0; s < 4; s++)
+        st.ev[s] = make_indirect(s, 32 + k, 8);
+      plan.push_back(st);
+    end
+    wait_plan();
+    drain("refused full packets");
+    for (int s = 0; s < 4; s++) begin
+      if (scoreboard.marker_drops[s] != markers_before[s])
+        error($sformatf("SM%0d markers count %0d drops for refused full packets", s,
+                        scoreboard.marker_drops[s] - markers_before[s]));
+      if (scoreboard.lost_packets[s] - lost_before[s] != 8)
+        error($sformatf("SM%0d stream lacks %0d packets, where 8 full packets were refused", s,
+                        scoreboard.lost_packets[s] - lost_before[s]));
+      if (!scoreboard.warps_synced(s, 32, 8))
+        error($sformatf("SM%0d warps 32 to 39 not synced after the refusals", s));
+    end
+    check_counters("refusals");
   endtask
 
   task automatic run_stalls();
@@ -1280,6 +1415,8 @@ module wte_tb;
     longint beats_at_done;
     longint drops_first;
     longint drops_second;
+    longint level;
+    longint walks_before;
     bit [31:0] data;
 
     for (int s = 0; s < 4; s++)
@@ -1364,17 +1501,16 @@ module wte_tb;
     for (int s = 0; s < 4; s++)
       gen_rate[s] = 0;
     drain("64 warps synced again");
-    ready_mode = READY_LOW;
 
-    // about 80 beats of returns fill the FIFO and clear every warp's atoms, so
-    // that the walk that follows cannot fit behind them
-    for (int round = 0; round < 2; round++)
-      for (int w = 0; w < (round == 0 ? 64 : 28); w++) begin
-        step_t st = idle_step();
-        for (int s = 0; s < 4; s++)
-          st.ev[s] = make_indirect(s, (w + 16 * s) % 64, rng.range(4, 24));
-        plan.push_back(st);
-      end
+    // Every warp is synced first with the stream running, because a full
+    // packet is refused while the FIFO holds 64 beats. The stalled FIFO is
+    // then filled past 50 beats and every warp given 15 atoms. The walk's 256
+    // atom packets of at least 40 bits (80 beats) cannot fit behind the fill
+    // in the 128 FIFO entries and 2 stream registers.
+    sync_warps(0, 64, "64 warps synced before the stalled flush");
+    read_drops(drops_first);
+    ready_mode = READY_LOW;
+    fill_fifo(0, 64, 56, level);
     for (int round = 0; round < 15; round++)
       for (int w = 0; w < 64; w++) begin
         step_t st = idle_step();
@@ -1383,19 +1519,26 @@ module wte_tb;
         plan.push_back(st);
       end
     wait_plan();
-    read_drops(drops_first);
+    read_fifo_level(level);
+    read_drops(drops_second);
+    if (drops_second != drops_first)
+      error($sformatf("%0d drops while the atoms were built", drops_second - drops_first));
+    if (level + 80 <= 130)
+      error($sformatf("stalled FIFO holds %0d beats, so the walk could fit behind them", level));
+    walks_before = scoreboard.walk_packets;
     flush_now();
     wait_cycles(600);
     read_ok(ADDR_STATUS, data);
     if (data[2])
       error("FLUSH_DONE set while the walk packets cannot all have been written");
-    beats_at_done = 0;
     ready_mode = READY_HIGH;
     poll_flush_done(5000, done_cycle);
     beats_at_done = beats_accepted;
     drain("flush of 15 atoms per warp");
     if (beats_accepted - beats_at_done > 132)
       error($sformatf("%0d beats arrived after FLUSH_DONE, more than the FIFO holds", beats_accepted - beats_at_done));
+    if (scoreboard.walk_packets - walks_before != 256)
+      error($sformatf("%0d walk packets for 256 warps with 15 atoms", scoreboard.walk_packets - walks_before));
     read_drops(drops_second);
     if (drops_second != drops_first)
       error($sformatf("%0d packets dropped in a flush", drops_second - drops_first));
