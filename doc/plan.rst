@@ -260,16 +260,19 @@ to 8), one packet per entry. A packet is dropped only at its queue:
 - when an overflow marker is waiting and the queue has fewer than two free
   entries,
 - when it is a full packet of an event and the output FIFO holds 64 beats or
-  more (the flush walk's packets are never refused for this),
+  more, or the queue has fewer than two free entries (three while an overflow
+  marker is waiting). Such a full packet is called refused. The flush walk's
+  packets are never refused,
 - when it is a delta or atom packet of a warp whose earlier packet was
   dropped after this packet's event read the warp's ``synced`` bit (the packet
   was computed against state that the decoder never received).
 
 A dropped packet adds one to the SM's ``SMn_DROPS`` counter and, unless it is
-a full packet refused for FIFO room, to the SM's dropped count that the next
-overflow marker carries. A refused full packet needs no marker, because its
-warp is unsynced and its next full packet shows the gap, and a marker for each
-refusal would take the link bandwidth that the resync needs. It also clears its warp's ``synced`` bit, unless it was
+a refused full packet, to the SM's dropped count that the next overflow
+marker carries. A refused full packet needs no marker, because its warp is
+unsynced and its next packet is a full one, and a marker for each refusal
+would take the link bandwidth that the resync needs. A decoder therefore
+treats every full packet as a point where the warp's history may have a gap. It also clears its warp's ``synced`` bit, unless it was
 dropped for the last reason above. Such a packet was already lost with the
 earlier one, and the warp may meanwhile have been synced again by a newer full
 packet. A dropped full packet leaves its warp unsynced. A warp that sends in
@@ -283,11 +286,15 @@ while the link is down. Packets of one SM stay in order, and the marker stands
 between the last packet before the drops and the first one after them.
 
 Full packets are admitted only while the output FIFO holds fewer than 64
-beats. Delta packets of synced warps therefore keep their bandwidth while the
-unsynced warps resynchronize, and the set of unsynced warps shrinks whenever
-the packets average less than the link. A queue that receives one packet per
-cycle never drains, so a rule that waits for an empty queue would leave some
-warps unsynced for good. Syncing all 256 warps takes 256 full packets of 112
+beats and the queue keeps a free entry after them. At the rated load every
+event sends a packet and the tree takes at most one per cycle from each
+queue, so a queue drains only through drops. A full packet that filled the
+queue, or a root stalled by a burst of full packets, would cost a synced warp
+its next delta, and the resync would feed itself. Delta packets of synced
+warps therefore keep their bandwidth while the unsynced warps resynchronize,
+and the set of unsynced warps shrinks whenever the packets average less than
+the link. A rule that waits for an empty queue would leave some warps
+unsynced for good. Syncing all 256 warps takes 256 full packets of 112
 bits. At the rated load the link leaves 6.4 bits per core cycle for them, so
 a capture started at the rated load stops dropping after about 4,500 core
 cycles, and sooner at a lighter load.

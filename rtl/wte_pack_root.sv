@@ -109,8 +109,10 @@ module wte_pack_root (
   assign wr_last = sync_beat;
 
   // accumulator append
+  // nothing is taken in the cycle that reaches the interval, since sync_pending is set only at its
+  // end and a group taken then could put a seventh beat ahead of the sync beat
   assign room = fill < 8'd32 || (fill < 8'd64 && wr_ready);
-  assign accept = merge_valid && room && !sync_pending && !sync_request && !clear;
+  assign accept = merge_valid && room && !sync_pending && !sync_request && !interval_hit && !clear;
 
   always_comb begin
     if (clear) begin

@@ -68,7 +68,9 @@ module wte_packet_queue #(
   assign queue_free = (marker_waiting && free_now != 4'd0) ? free_now - 4'd1 : free_now;
   assign marker_write   = marker_waiting & ~link_down & (free >= 4'd2);
   assign space_refused  = (free == 4'd0) | (marker_waiting & (free < 4'd2));
-  assign full_refused   = pkt_full & ~fifo_below_half;
+  // A full packet never takes the last free entry, since at one packet per cycle a queue drains only
+  // through drops, and a full packet that fills it would cost a synced warp its next delta.
+  assign full_refused   = pkt_full & (~fifo_below_half | (free < 4'd2) | (marker_waiting & (free < 4'd3)));
   assign stale_refused  = pkt_stale & ~pkt_full;
   assign admit          = pkt_valid & ~link_down & ~space_refused & ~full_refused & ~stale_refused;
   assign drop           = pkt_valid & ~admit;
