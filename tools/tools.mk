@@ -5,6 +5,9 @@ PNR := /usr/local/bin/laypnr
 SIM := poppy
 EQUIV := eqcheck
 
+# the layout tool's own commands, which the stage scripts reach through procs
+PNR_HOOKS := tools/pnr_hooks.tcl
+
 THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
