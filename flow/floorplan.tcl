@@ -5,7 +5,6 @@ link_design $design
 read_sdc $sdc_func
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
-unset_dont_use $hold_cells
 
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -3,6 +3,7 @@ set netlist $::env(NETLIST)
 set sdc_func $::env(SDC_FUNC)
 set results $::env(RESULTS_DIR)
 set_thread_count $thread_count
+source $::env(PNR_HOOKS)
 
 # a stage that sets no corners works at the slow corner alone, in the functional mode
 if {![info exists corners]} {
@@ -54,7 +55,16 @@ proc load_stage {odb {constraints 1}} {
   read_constraints
   source $::platform_dir/setRC.tcl
   set_dont_use $::dont_use_cells
+}
+
+# hold repair pads with the delay cells alone, which no other step may use, and only
+# the ends that miss the margin, since padding the rest cost a thousand cells after global route
+proc repair_hold {} {
+  set_dont_use {BUF* INV*}
   unset_dont_use $::hold_cells
+  repair_hold_missed $::hold_margin
+  unset_dont_use {BUF* INV*}
+  set_dont_use $::dont_use_cells
 }
 
 proc save_stage {name} {

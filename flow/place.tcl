@@ -12,6 +12,9 @@ global_placement -timing_driven -density $place_density -random_seed $random_see
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# a buffer at every switching port, so that the outside sees one known cell
+buffer_ports -inputs -outputs
+
 # scan_en is a constant in both modes and repair leaves constant nets alone, so its
 # case analysis is lifted for the repair to give it a buffer tree
 estimate_parasitics -placement

@@ -1,7 +1,7 @@
 # design
 set design wte
 set platform_dir $::env(PLATFORM_DIR)
-set thread_count 8
+set thread_count [expr {[info exists ::env(PNR_THREADS)] ? $::env(PNR_THREADS) : 8}]
 
 # libraries
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -22,7 +22,7 @@ proc corner_libs {corner} {
 }
 
 # RVT is read for the port drivers that the constraints name, and no step may place it.
-# the delay cells are freed again after the barred list, for hold repair.
+# the delay cells are barred here too, and freed for hold repair alone.
 set dont_use_cells {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFASRHQN* DFFL* SDFL*}
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
@@ -112,4 +112,5 @@ set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 
 # timing repair
 set setup_margin 5
-set hold_margin 5
+# sign-off extraction read FF hold up to 5 ps worse than the flow's own
+set hold_margin 12

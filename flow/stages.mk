@@ -8,9 +8,10 @@ SYNTH_NETLIST ?= build/wte/synth/wte.synth.v
 SDC_FUNC ?= constraints/wte_func.sdc
 SDC_SHIFT ?= constraints/wte_shift.sdc
 PNR_DIR ?= build/wte/pnr
+PNR_HOOKS ?= tools/pnr_hooks.tcl
 
-FLOW_COMMON := flow/settings.tcl flow/load.tcl $(SDC_FUNC)
-PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(SYNTH_NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) RESULTS_DIR=$(PNR_DIR)
+FLOW_COMMON := flow/settings.tcl flow/load.tcl $(PNR_HOOKS) $(SDC_FUNC)
+PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(SYNTH_NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) PNR_HOOKS=$(PNR_HOOKS) RESULTS_DIR=$(PNR_DIR)
 
 define run_stage
 	@mkdir -p $(PNR_DIR)/logs
@@ -53,7 +54,7 @@ $(PNR_DIR)/%.png: $(PNR_DIR)/%.odb flow/picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(PNR_DIR)/$*.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -no_init flow/picture.tcl > $(PNR_DIR)/logs/$*.picture.log 2>&1
 
-.PHONY: floorplan pdn scan place place-report place-picture cts route gds pictures check-floorplan check-floorplan-cases check-clocks check-clocks-cases gds-cases
+.PHONY: floorplan pdn scan place place-report place-picture cts route gds pictures check-floorplan check-floorplan-cases check-clocks check-clocks-cases gds-cases hold-report hold-report-cases
 floorplan: $(PNR_DIR)/1_floorplan.odb
 pdn: $(PNR_DIR)/2_pdn.odb
 scan: $(PNR_DIR)/3_scan.odb
@@ -86,6 +87,25 @@ check-clocks-cases: $(PNR_DIR)/5_cts.odb scripts/check_clocks.tcl
 	  expected=$$(sed -n 's/^# expect: //p' $$case); \
 	  log=$(PNR_DIR)/logs/check_clocks.$$name.log; \
 	  if $(PNR_ENV) CHECK_ODB=$(PNR_DIR)/5_cts.odb CHECK_CASE=$$case $(PNR) -exit scripts/check_clocks.tcl > $$log 2>&1; then \
+	    echo "case $$name: the check passed a known fault"; exit 1; \
+	  fi; \
+	  if ! grep -qE "^FAIL: .*$$expected" $$log; then \
+	    echo "case $$name: the check failed without '$$expected'"; grep '^FAIL\|rror' $$log; exit 1; \
+	  fi; \
+	  echo "case $$name: failed as expected"; \
+	done
+
+hold-report: $(PNR_DIR)/6_final.odb scripts/hold_buffers.tcl
+	$(PNR_ENV) REPORT_ODB=$(PNR_DIR)/6_final.odb $(PNR) -exit scripts/hold_buffers.tcl > $(PNR_DIR)/logs/hold_buffers.log 2>&1 \
+	  || (grep '^FAIL\|^hold:\|rror' $(PNR_DIR)/logs/hold_buffers.log; exit 1)
+	@grep '^hold:' $(PNR_DIR)/logs/hold_buffers.log
+
+hold-report-cases: $(PNR_DIR)/6_final.odb scripts/hold_buffers.tcl
+	@for case in tests/cases/hold_buffers/*.tcl; do \
+	  name=$$(basename $$case .tcl); \
+	  expected=$$(sed -n 's/^# expect: //p' $$case); \
+	  log=$(PNR_DIR)/logs/hold_buffers.$$name.log; \
+	  if $(PNR_ENV) REPORT_ODB=$(PNR_DIR)/6_final.odb CHECK_CASE=$$case $(PNR) -exit scripts/hold_buffers.tcl > $$log 2>&1; then \
 	    echo "case $$name: the check passed a known fault"; exit 1; \
 	  fi; \
 	  if ! grep -qE "^FAIL: .*$$expected" $$log; then \

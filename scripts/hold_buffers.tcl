@@ -1,0 +1,181 @@
+source [file join [file dirname [info script]] .. flow load.tcl]
+load_stage $::env(REPORT_ODB) 0
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set budget_pct 8.0
+
+if {[info exists ::env(CHECK_CASE)]} {
+  source $::env(CHECK_CASE)
+}
+
+proc area {inst} {
+  set master [$inst getMaster]
+  expr {double([$master getWidth]) * [$master getHeight] / $::dbu / $::dbu}
+}
+# delay cells, and the buffers that repairs name as hold buffers
+proc is_hold_cell {inst} {
+  expr {[string match HB* [[$inst getMaster] getName]] || [string match hold* [$inst getName]]}
+}
+proc is_buffer {inst} {
+  regexp {^(HB|BUF)} [[$inst getMaster] getName]
+}
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# clock domain of a register, from its clock pin back to a root mux
+proc domain_of {inst} {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || $clock eq ""} {
+    return ""
+  }
+  set net [$clock getNet]
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set source [$driver getInst]
+    if {[regexp {^u_(core|cfg|trace)_clk_mux\.} [$source getName] -> domain]} {
+      return $domain
+    }
+    set input [expr {[string match ICG* [[$source getMaster] getName]] ? "CLK" : "A"}]
+    set iterm [$source findITerm $input]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      return ""
+    }
+    set net [$iterm getNet]
+  }
+  return ""
+}
+
+# loads at the end of a chain of buffers
+proc chain_loads {inst} {
+  set loads {}
+  set pending [list $inst]
+  while {[llength $pending]} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set net [output_net $current]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {[is_buffer [$iterm getInst]]} {
+        lappend pending [$iterm getInst]
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if {[llength [$net getBTerms]]} {
+      lappend loads port
+    }
+  }
+  return $loads
+}
+
+# driver at the start of a chain of buffers
+proc chain_source {inst} {
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    if {[llength [$net getBTerms]]} {
+      return port
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![is_buffer $inst]} {
+      return $driver
+    }
+  }
+  return ""
+}
+
+proc classify {inst} {
+  set loads [chain_loads $inst]
+  foreach load $loads {
+    if {$load ne "port" && [[[$load getInst] getMaster] isBlock]} {
+      return "macro pins"
+    }
+  }
+  foreach load $loads {
+    if {$load ne "port" && [[$load getMTerm] getName] eq "SI"} {
+      return "scan shift"
+    }
+  }
+  set source [chain_source $inst]
+  if {$source eq "port"} {
+    return "port inputs"
+  }
+  if {$source ne "" && [regexp {^(SDF|DFF)} [[[$source getInst] getMaster] getName]]} {
+    set from [domain_of [$source getInst]]
+    foreach load $loads {
+      if {$load eq "port" || ![regexp {^(SDF|DFF)} [[[$load getInst] getMaster] getName]]} {
+        continue
+      }
+      set to [domain_of [$load getInst]]
+      if {$from ne "" && $to ne "" && $from ne $to} {
+        return "cross-domain"
+      }
+    }
+  }
+  return "other"
+}
+
+set cell_area 0.0
+set classes {}
+foreach class {"cross-domain" "macro pins" "port inputs" "scan shift" "other"} {
+  dict set classes $class [list 0 0.0]
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} {
+    continue
+  }
+  set cell_area [expr {$cell_area + [area $inst]}]
+  if {![is_hold_cell $inst]} {
+    continue
+  }
+  set class [classify $inst]
+  lassign [dict get $classes $class] count class_area
+  dict set classes $class [list [incr count] [expr {$class_area + [area $inst]}]]
+}
+
+set total_count 0
+set total_area 0.0
+puts [format "hold: %-14s %8s %10s" class cells um2]
+dict for {class figures} $classes {
+  lassign $figures count class_area
+  puts [format "hold: %-14s %8d %10.1f" $class $count $class_area]
+  incr total_count $count
+  set total_area [expr {$total_area + $class_area}]
+}
+set share [expr {100.0 * $total_area / $cell_area}]
+puts [format "hold: %-14s %8d %10.1f" total $total_count $total_area]
+puts [format "hold: %.2f%% of %.1f um2 of standard cells, budget %.1f%%" $share $cell_area $budget_pct]
+if {$share >= $budget_pct} {
+  puts "FAIL: hold cells take [format %.2f $share]% of the standard-cell area"
+  exit 1
+}
