@@ -20,9 +20,11 @@ with the events.
 A predicted packet may be missing only where the specification allows a loss.
 This is the case when an overflow marker of that SM arrives between the warp's
 last packet and the current one, when a reset may have discarded the packet,
-or when it is a full packet of an event, which is refused without a marker
-while the output FIFO holds 64 beats or more. The warp's next packet must then
-be a full packet. The model clears
+or when it is a full packet of an event. Such a packet is refused without a
+marker when the output FIFO holds 64 beats or more or its queue is short of
+room. The queue's room cannot be seen from the stream, so any full packet of
+an event may be missing. The warp's next packet must then be a full packet.
+The model clears
 the warps eight core cycles ahead of a reset, because events that close to it
 may still be in the lanes when it lands. Where no drop may occur, the drop
 counters must not move and nothing may be missing.
@@ -30,7 +32,8 @@ counters must not move and nothing may be missing.
 A full packet for a warp that the model holds synced is an error, with one
 exception. After a core or trace reset, a full packet whose event was taken
 before ``STATUS.LINK_UP`` was read back as 1 may be followed by a full packet
-for the warp's next event.
+for the warp's next event. That packet may itself be refused, and the next
+event's packet is then full again.
 
 At quiet points the bench drains the stream and reads the counters.
 ``SMn_EVENTS`` must equal the events taken while the capture ran,
@@ -47,7 +50,7 @@ count. The checks per SM are these:
 - the sum of the marker counts is at most ``SMn_DROPS``,
 - ``SMn_DROPS`` lies between the lowest and the highest count,
 - the drops beyond the marker counts are at most the missing full packets,
-  since only a full packet is refused for FIFO room,
+  since only full packets are refused,
 - the marker counts cover every gap whose first missing packet is a delta or
   atom packet.
 
@@ -123,10 +126,12 @@ source, so a run repeats exactly in any simulator.
        drops (design review R2). One SM at one packet per cycle after a short
        stall, which must stop dropping within 2,000 cycles. Then the stalled
        FIFO is filled to 68 to 110 beats by returns of synced warps and 8
-       warps per SM that never sent are given one event each. Each SM's
-       ``SMn_DROPS`` must grow by exactly 8 with no marker, no beat is
-       written but a periodic sync beat, and the warps' next events must
-       arrive as full packets.
+       warps per SM that never sent are given one event each, four cycles
+       apart with the queues empty, so that FIFO room is the only reason to
+       refuse them. Each SM's ``SMn_DROPS`` must grow by exactly 8 with no
+       marker, and no beat is written but a periodic sync beat. Once the FIFO
+       holds fewer than 64 beats, the warps' next events, five cycles apart
+       so that no queue is short of room, must all arrive as full packets.
    * - ``flush``
      - Flush while all four SMs send at full rate, a flush with nothing
        pending, and a capture start written during a walk (design review R5).

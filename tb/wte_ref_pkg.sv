@@ -982,6 +982,8 @@ package wte_ref_pkg;
       item_t popped[$];
       if (!is_full(p.ptype))
         return 0;
+      if (second_full_allowed[s][w])
+        return late_resync(s, w, p);
       while (items[s][w].size() > 0) begin
         item_t it = items[s][w].pop_front();
         warp_state_t cleared = st;
@@ -989,17 +991,57 @@ package wte_ref_pkg;
         popped.push_back(it);
         cleared.synced = 0;
         if (model_step(cleared, it, s, w, expected) == 1 && packets_match(expected, p, 0)) begin
-          if (second_full_allowed[s][w])
-            second_full_packets++;
-          else
-            fail($sformatf("SM%0d warp %0d: full packet [%s] for %s although every earlier packet of the warp arrived",
-                           s, w, packet_text(p), item_text(it)));
+          fail($sformatf("SM%0d warp %0d: full packet [%s] for %s although every earlier packet of the warp arrived",
+                         s, w, packet_text(p), item_text(it)));
           state[s][w] = cleared;
           accept(s, w, it, p);
           return 1;
         end
         if (model_step(st, it, s, w, expected) != 0)
           break;
+      end
+      while (popped.size() > 0)
+        items[s][w].push_front(popped.pop_back());
+      return 0;
+    endfunction
+
+    // The warp's last full packet was built while the link was down, so the
+    // design may still hold the warp unsynced. Its next events then send full
+    // packets, and each of them may be refused.
+    function bit late_resync(int s, int w, packet_t p);
+      warp_state_t start_state = state[s][w];
+      warp_state_t st;
+      item_t popped[$];
+      int refused = 0;
+      int refused_in_window = 0;
+      start_state.synced = 0;
+      st = start_state;
+      while (items[s][w].size() > 0) begin
+        item_t it = items[s][w].pop_front();
+        packet_t expected;
+        int outcome;
+        popped.push_back(it);
+        outcome = model_step(st, it, s, w, expected);
+        if (outcome == 0)
+          continue;
+        if (outcome == 1 && packets_match(expected, p, 0)) begin
+          if (refused > 0) begin
+            void'(popped.pop_back());
+            count_loss(s, w, start_state, popped);
+            lost_full += refused;
+            window_lost += refused_in_window;
+          end
+          second_full_packets++;
+          state[s][w] = st;
+          accept(s, w, it, p);
+          return 1;
+        end
+        if (it.kind != ITEM_EVENT || !is_full(expected.ptype))
+          break;
+        refused++;
+        if (in_window(it))
+          refused_in_window++;
+        st.synced = 0;
       end
       while (popped.size() > 0)
         items[s][w].push_front(popped.pop_back());
@@ -1076,35 +1118,56 @@ package wte_ref_pkg;
       end
     endfunction
 
+    // Settles a warp's remaining events, whose packets never arrived. Gives
+    // the first packet that could not have been lost, or an empty string.
+    function string settle_owed(int s, int w, warp_state_t start_state, item_t gap[$]);
+      warp_state_t st = start_state;
+      int lost = 0;
+      int lost_full_here = 0;
+      int lost_in_window = 0;
+      foreach (gap[i]) begin
+        item_t it = gap[i];
+        packet_t expected;
+        if (model_step(st, it, s, w, expected) == 0)
+          continue;
+        if (!loss_allowed(s, w, it, expected))
+          return $sformatf("SM%0d warp %0d: packet [%s] never arrived, %s", s, w,
+                           packet_text(expected), item_text(it));
+        lost++;
+        if (is_full(expected.ptype))
+          lost_full_here++;
+        if (in_window(it))
+          lost_in_window++;
+        st.synced = 0;
+      end
+      state[s][w] = st;
+      lost_full += lost_full_here;
+      lost_delta += lost - lost_full_here;
+      window_lost += lost_in_window;
+      if (lost > 0)
+        count_loss(s, w, start_state, gap);
+      return "";
+    endfunction
+
     // every packet still owed must have arrived by now
     function void drain();
       for (int s = 0; s < 4; s++)
         for (int w = 0; w < 64; w++) begin
           warp_state_t start_state = state[s][w];
-          item_t gap[$];
-          int lost = 0;
-          while (items[s][w].size() > 0) begin
-            item_t it = items[s][w].pop_front();
-            packet_t expected;
-            gap.push_back(it);
-            if (model_step(state[s][w], it, s, w, expected) == 0)
-              continue;
-            if (loss_allowed(s, w, it, expected)) begin
-              lost++;
-              if (is_full(expected.ptype))
-                lost_full++;
-              else
-                lost_delta++;
-              if (in_window(it))
-                window_lost++;
-              state[s][w].synced = 0;
-              continue;
-            end
-            fail($sformatf("SM%0d warp %0d: packet [%s] never arrived, %s", s, w,
-                           packet_text(expected), item_text(it)));
+          item_t gap[$] = items[s][w];
+          string missing;
+          if (gap.size() == 0)
+            continue;
+          items[s][w].delete();
+          missing = settle_owed(s, w, start_state, gap);
+          // a warp whose last full packet was built while the link was down
+          // may be unsynced, and its later full packets refused
+          if (missing != "" && second_full_allowed[s][w]) begin
+            start_state.synced = 0;
+            missing = settle_owed(s, w, start_state, gap);
           end
-          if (lost > 0)
-            count_loss(s, w, start_state, gap);
+          if (missing != "")
+            fail(missing);
         end
     endfunction
 

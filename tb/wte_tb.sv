@@ -786,9 +786,9 @@ module wte_tb;
     base_beats = scoreboard.decoder.beats;
   endtask
 
-  // Drops are held to the packets that the stream lacks. A full packet refused
-  // for FIFO room is a drop without a marker, so only the drops beyond the
-  // markers may be full packets. Packets and beats that a reset discards were
+  // Drops are held to the packets that the stream lacks. A refused full
+  // packet is a drop without a marker, so only the drops beyond the markers
+  // may be full packets. Packets and beats that a reset discards were
   // counted and are no drops, so across a reset the drops are only bounded
   // from above.
   task automatic check_drops(input string label, input int s, input longint drops, input bit all);
@@ -1189,10 +1189,11 @@ module wte_tb;
       if (scoreboard.marker_drops[s] == 0)
         error($sformatf("SM%0d never dropped, so the run did not load it", s));
 
-    // Full packets refused for FIFO room are drops that no marker counts.
-    // Warps 32 to 39 have never sent, so each of their events needs a full
-    // packet, and the stalled FIFO is held above 64 beats by returns of warps
-    // 0 to 15.
+    // Refused full packets are drops that no marker counts. Warps 32 to 39
+    // have never sent, so each of their events needs a full packet, and the
+    // stalled FIFO is held above 64 beats by returns of warps 0 to 15. The
+    // events are four cycles apart and the queues are empty, so FIFO room is
+    // the only reason for a refusal.
     sync_warps(0, 16, "warps synced before the refusals");
     for (int s = 0; s < 4; s++) begin
       markers_before[s] = scoreboard.marker_drops[s];
@@ -1224,13 +1225,18 @@ module wte_tb;
     end
     ready_mode = READY_HIGH;
     wait_cycles(300);
+    read_fifo_level(level);
+    if (level >= 64)
+      error($sformatf("FIFO still holds %0d beats before the resync", level));
 
-    // the warps' next events resync them
+    // The warps' next events resync them. They are five cycles apart, as in
+    // sync_warps, so that no queue is short of room and none is refused.
     for (int k = 0; k < 8; k++) begin
       step_t st = idle_step();
       for (int s = 0; s < 4; s++)
         st.ev[s] = make_indirect(s, 32 + k, 8);
       plan.push_back(st);
+      plan_idle(4);
     end
     wait_plan();
     drain("refused full packets");
