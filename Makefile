@@ -56,8 +56,11 @@ early: $(PNR_DIR)/4_place.def
 early-synth: $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) -j $(SIGNOFF_CORES) --out build/signoff-early-synth
 
+# the sign-off command first, then the project's own checks, which it does not make
 signoff: $(SYNTH_NETLIST) $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES); status=$$?; \
+	  $(MAKE) own-checks check-clocks hold-report handoff || status=1; \
+	  exit $$status
 
 # continuous integration
 .PHONY: ci

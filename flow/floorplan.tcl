@@ -63,6 +63,14 @@ for {set pass 0} {$pass < 2} {incr pass} {
   set taps_per_row [expr {ceil($core_width / (2.0 * $tap_distance)) + 3}]
   set tap_area [expr {$rows * $taps_per_row * $tap_master_area}]
 }
+puts "floorplan: derived core [format %.3f $core_width] x [format %.3f $core_height] um"
+
+# the outline fixed at RTL freeze stands unless it no longer holds the cells at the target
+if {[info exists frozen_core]} {
+  lassign $frozen_core core_width core_height
+  set frozen_utilization [expr {$needed * $target_utilization / ($core_width * $core_height)}]
+  puts "floorplan: frozen core [format %.3f $core_width] x [format %.3f $core_height] um, [format %.2f [expr {$frozen_utilization * 100}]]% of it needed"
+}
 set die_width [expr {$core_width + 2.0 * $core_margin}]
 set die_height [expr {$core_height + 2.0 * $core_margin}]
 set core_llx $core_margin

@@ -29,6 +29,8 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 # floorplan
 set target_utilization 0.54
 set aspect_ratio 1.6
+# the outline fixed at RTL freeze, derived from the measured area at 54% and 1.6 to 1
+set frozen_core {179.712 110.700}
 # core margin and macro y positions are multiples of 2.16 um, the common multiple of the
 # row height (0.27) and the M4 track pitch (0.048), so macro pins sit on M4 tracks
 set grid_step 2.16
