@@ -34,7 +34,7 @@ First review
      - serious
      - Resync per warp. A drop clears only its warp's synced bit and kills
        that warp's later packets already computed against the lost one.
-     - ``overflow``, ``core_reset``: a window with zero drops after each
+     - ``overflow``, ``reset_core``: a window with zero drops after each
    * - R3
      - A reset left a packet head in the offered beat whose tail was lost,
        and a sync marker at an arbitrary bit offset could not be found.
@@ -42,7 +42,7 @@ First review
      - The sync marker is a whole beat with TLAST, written after padding,
        first after every reset and capture start. A trace reset empties the
        core side too.
-     - ``core_reset``, ``trace_reset``: decoded stream across each reset
+     - ``reset_core``, ``reset_trace``: decoded stream across each reset
    * - R4
      - A warp stayed synced across a capture stop, a cfg reset or a filter
        gap, and its next packet was a delta against history the decoder
@@ -50,7 +50,7 @@ First review
      - serious
      - A filtered event sends its warp's pending atoms and clears its synced
        bit. Every capture start clears the synced vectors.
-     - ``filters``, ``cfg_reset``
+     - ``filter``, ``reset_cfg``
    * - R5
      - The flush walk used only idle cycles, which a full-rate load never
        leaves, so software waiting for the flush hung.
@@ -63,41 +63,42 @@ First review
      - serious
      - A word read for an unsynced warp is treated as empty, and the walk
        skips unsynced warps.
-     - four-state simulation from X memories, ``flush`` after reset with half
-       the warps active
+     - four-state check of the RTL from unknown memories (``make xprop``),
+       ``flush_reset``: flush after a reset with half the warps active
    * - R7
      - The age vectors rotated on the current time, so an event just after a
        half-range boundary sent a delta of 2^20 + 1 as 1.
      - minor
      - Rotate on the timestamp that travels down the pipeline.
-     - ``atoms``: directed case across a half-range boundary
+     - ``ages``: events around a half-range boundary, deltas of 2^20 - 1 to
+       2^20 + 1
    * - R8
      - The two FIFO macros stacked along the 109 um edge need about 70 um
        against 54 um, and do not fit above lane 3's state pair.
      - serious
      - The FIFO macros are a face-to-face pair in the upper-right corner,
        with the stream registers on the right edge below them.
-     - floorplan check in CI, placement picture
+     - floorplan check in CI (``make check-floorplan``), layout picture
    * - R9
      - The core clock's insertion had no budget, and a gate level below the
        leaves with the derate came near 340 ps against 350 ps.
      - serious
      - An insertion budget of 290 ps before derate by segment, SLVT clock
        buffers, and clock gates in place of a tree level.
-     - clock insertion and skew script at every corner after the tree
+     - ``make check-clocks`` at every corner on the routed layout
    * - R10
      - Hold buffers on port inputs were not counted, and cfg to core
        endpoints need about 50 ps each.
      - minor
      - Five classes in the hold-buffer report, and one core-side copy of the
        cfg settings.
-     - hold-buffer report by class after routing
+     - ``make hold-report`` on the routed layout
    * - R11
      - 174 by 109 um was the core at 54%, not the die, and the module sizes
        were summed wrongly.
      - minor
      - The core is sized at 54% and the margins are added.
-     - floorplan check at RTL freeze
+     - ``make utilization`` and the floorplan check on the routed layout
 
 Second review
 -------------
@@ -140,7 +141,8 @@ Second review
      - The walk issues a read only when the queue has room for that packet
        and for every walk packet in flight, and the done bit follows the
        last beat.
-     - ``flush``: 16 atoms pending in every warp, TREADY low
+     - ``flush``: 15 atoms (the most that can wait) in every warp, TREADY
+       low
    * - S5
      - A core reset cleared the write pointer, changing several Gray bits at
        once, so the trace side could read a stale entry. A short reset could
@@ -148,7 +150,7 @@ Second review
      - serious
      - A four-phase handshake with a request whose reset value is active.
        Neither pointer moves while the other side can sample it.
-     - ``core_reset``, ``trace_reset``: no stale beat, next beat a sync beat
+     - ``reset_core``, ``reset_trace``: no stale beat, next beat a sync beat
    * - S6
      - An SM idle for a whole timestamp range kept its age vectors, and a
        warp's next delta aliased by 2^20.
@@ -156,4 +158,59 @@ Second review
      - The timestamp travels down the pipeline every cycle, and the vectors
        rotate on each change of its top bit, outside the encoder's clock
        gate.
-     - ``atoms``: idle lane over a whole range
+     - ``ages``: an SM idle for a whole timestamp range
+
+Findings during implementation
+------------------------------
+
+These changed the specification after the two reviews, and each change was
+worked through the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - The atoms of a filtered event or of the flush walk went out in an atom
+       packet even when the warp was no longer recent, so their timestamp
+       delta could alias by 2^20.
+     - serious
+     - Such atoms leave in a full packet with atoms that carries the stored
+       address and mask.
+     - ``ages``: both cases beside a recent warp
+   * - I2
+     - The second review's fix (full packets only into an empty queue) never
+       admitted some warps, because a queue that receives one packet per
+       cycle never drains.
+     - serious
+     - The empty-queue condition was dropped.
+     - ``overflow``, run record on the resync at rated load
+   * - I3
+     - A marker for every refused full packet cost as much of the link as a
+       delta, and refused packets of full bursts stalled the root, so synced
+       warps lost deltas and the resync fed itself (3,660 deltas lost, no
+       end within 5,600 cycles).
+     - serious
+     - A refused full packet sends no marker, and a full packet never takes
+       a queue's last free entry. Drops stop 1,277 cycles after a capture
+       start at rated load.
+     - ``overflow``: bound derived from the link's margin, exact refusal case
+   * - I4
+     - A stale drop cleared its warp's synced bit again, so a warp that sends
+       every cycle alternated full and stale packets for as long as it sent.
+     - serious
+     - A stale drop counts but leaves the synced bit alone.
+     - ``overflow``: one SM at one packet per cycle after a short stall
+   * - I5
+     - A periodic sync beat trailed the interval by up to seven beats,
+       because the root could take a group in the cycle that reached it.
+     - minor
+     - The root takes nothing in that cycle, and the bound is derived as
+       ``SYNC_INTERVAL`` + 6 beats.
+     - ``stalls``: ``SYNC_INTERVAL`` of 16
+

@@ -50,6 +50,11 @@ if {[llength $rings]} {
 write_verilog $results/6_final.v
 
 # fill
+# The pin-strip blockages served placement alone. Left in place they keep fillers out, and a
+# row whose n-well is cut there leaves the cells beyond the cut with no tap.
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
