@@ -46,9 +46,13 @@ wrappers-verilator: $(WRAPPER_SOURCES)
 	build/wte/wrappers/obj/wrappers_tb
 
 # sign-off
-.PHONY: bench early early-synth signoff
+.PHONY: bench function early early-synth signoff
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff-bench
+
+# mutants since the bench first passed, coverage since RTL freeze
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff-function
 
 early: $(PNR_DIR)/4_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/4_place.def -j $(SIGNOFF_CORES) --out build/signoff-early
@@ -64,7 +68,7 @@ signoff: $(SYNTH_NETLIST) $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds
 
 # continuous integration
 .PHONY: ci
-ci: bench wrappers synth place check-floorplan early lec-placed
+ci: function wrappers synth place check-floorplan early lec-placed
 
 # own sign-off scripts
 # these cover the targets that the sign-off command does not measure, and CHECK_LAYOUT names the

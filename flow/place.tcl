@@ -28,3 +28,6 @@ check_placement -verbose
 global_connect
 
 save_stage 4_place
+
+# netlist with scan for the equivalence check
+write_verilog $results/4_place.v

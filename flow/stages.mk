@@ -33,6 +33,8 @@ $(PNR_DIR)/3_scan.odb: $(PNR_DIR)/2_pdn.odb flow/scan_swap.tcl $(FLOW_COMMON)
 $(PNR_DIR)/4_place.odb: $(PNR_DIR)/3_scan.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
 	$(call run_stage,flow/place.tcl)
 
+$(PNR_DIR)/4_place.v $(PNR_DIR)/4_place.def: $(PNR_DIR)/4_place.odb
+
 $(PNR_DIR)/5_cts.odb: $(PNR_DIR)/4_place.odb flow/cts.tcl $(FLOW_COMMON) $(SDC_SHIFT)
 	$(call run_stage,flow/cts.tcl)
 	@grep '^cts:' $(PNR_DIR)/logs/5_cts.odb.log | grep -v buffered
