@@ -4,6 +4,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD ?= openroad
+PYTHON_EXE ?= /opt/eda/bin/python3
 SYNTH_NETLIST ?= build/wte/synth/wte.synth.v
 SDC_FUNC ?= constraints/wte_func.sdc
 SDC_SHIFT ?= constraints/wte_shift.sdc
@@ -160,3 +161,12 @@ handoff: $(PNR_DIR)/6_final.gds $(HANDOFF_DIR)/wte.ss.lib $(HANDOFF_DIR)/wte.tt.
 	cp $(PNR_DIR)/6_final.gds $(HANDOFF_DIR)/wte.gds
 	cp $(SDC_FUNC) $(SDC_SHIFT) $(HANDOFF_DIR)/
 	ls -l $(HANDOFF_DIR)
+
+# the README's picture of the routed layout, drawn from the GDS
+$(PNR_DIR)/layout.png: $(PNR_DIR)/6_final.gds flow/layout_picture.py
+	PICTURE_GDS=$< PICTURE_LYP=$(PLATFORM_DIR)/KLayout/asap7.lyp PICTURE_PNG=$@ PICTURE_WIDTH=800 \
+	  $(PYTHON_EXE) flow/layout_picture.py > $(PNR_DIR)/logs/layout_picture.log 2>&1 \
+	  || (tail -20 $(PNR_DIR)/logs/layout_picture.log; exit 1)
+
+.PHONY: layout-picture
+layout-picture: $(PNR_DIR)/layout.png
