@@ -110,12 +110,19 @@ source, so a run repeats exactly in any simulator.
      - Trace reset alone in mid-traffic with ``m_axis_tready`` low.
        ``m_axis_tvalid`` stays low, the first beat is a sync beat, drops while
        the link is down are counted by markers, and there are zero drops after
-       the resync (design review R2, R3).
+       the resync (design review R2, R3). With the stream drained and the
+       counters cleared, the trace reset is then held while two warps per SM
+       return four times, ten cycles apart. The FIFO is empty and the queues
+       are free, so none of these packets is a refusal. ``SMn_DROPS`` and the
+       markers' total after the resync must both be exactly 8 per SM.
    * - ``reset_cfg``
      - Cfg reset alone in mid-traffic with a read held on the port through
        the reset. Registers return to their reset values, the capture stops,
        counters keep counting, and the next capture start clears every warp
-       (design review R4).
+       (design review R4). One ``COUNTER_CLEAR`` is written before the reset,
+       and the counters must still match exactly across the reset, so that
+       the reset is not taken for a second clear. A ``COUNTER_CLEAR`` after
+       the reset must bring every counter to zero.
    * - ``overflow``
      - Capture start at rated load with every warp unsynced, which must reach
        zero drops within 5,600 cycles. Syncing 256 warps takes 256 full
@@ -146,7 +153,12 @@ source, so a run repeats exactly in any simulator.
        so that the walk's 256 packets of at least 40 bits cannot fit, and the
        atoms are built. ``FLUSH_DONE`` must stay low for 600 cycles. Once the
        stream runs again all 256 walk packets arrive, none is dropped, and
-       at most a FIFO's worth of beats follow ``FLUSH_DONE``.
+       at most a FIFO's worth of beats follow ``FLUSH_DONE``. Last, a capture
+       start is written while a walk of 256 warps with atoms is held up by a
+       stalled FIFO filled to about 96 beats. ``CTRL`` reads 1 at once. Events
+       offered for 300 cycles must be rejected and not counted, ``STATUS``
+       must show the flush busy and the capture stopped, and once the stream
+       runs all 256 walk packets arrive before the capture starts.
    * - ``flush_reset``
      - Flush after a core reset with half the warps active, so that the walk
        meets warps whose state words were never written (design review R6).
@@ -157,7 +169,12 @@ source, so a run repeats exactly in any simulator.
        the warp's next packet is full. Capture stop and restart (design review R4).
    * - ``stalls``
      - Random ``m_axis_tready`` at three duty cycles with a mixed load, and a
-       ``SYNC_INTERVAL`` of 16.
+       ``SYNC_INTERVAL`` of 16. The run ends in scan shift. With a beat
+       offered, the functional clocks stop low, ``scan_mode`` and ``scan_en``
+       rise and ``m_axis_tready`` is held high. The offered beat must be taken
+       within 20 ``scan_clk`` cycles, which shows that the trace flops run on
+       ``scan_clk``. The chains are stitched only in the layout, so the RTL
+       shifts nothing to ``scan_out``.
    * - ``atoms``
      - Every event flushes one atom, at full rate on all SMs, with zero drops
        (design review R1). A synced warp with pending atoms ages out and sends them
@@ -169,7 +186,10 @@ source, so a run repeats exactly in any simulator.
        full packet. Warps with pending atoms that are no longer recent, whose
        atoms leave in full packets with atoms (type 0x3) from a filtered
        event and from a flush walk, beside a recent warp whose walk packet is
-       an atom packet.
+       an atom packet. Then all 64 warps of every SM are synced at one
+       timestamp and return once in the next half, where they are recent by
+       the previous half and send delta packets, and once more two halves
+       later, where they are not recent and send full packets.
    * - ``axil``
      - Reset values, DECERR reads and writes on unmapped addresses, writes to
        read-only registers, ``wstrb``, unused bits, address and data in either

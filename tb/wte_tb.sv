@@ -49,12 +49,14 @@ module wte_tb;
   logic cfg_rst_n = 0;
   logic trace_rst_n = 0;
   bit   clocks_running = 0;
+  bit   clocks_held = 0;
   bit   resets_applied = 0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     wait (clocks_running);
     forever begin
+      wait (!clocks_held);
       core_clk = 1;
       cfg_clk = ~cfg_clk;
       #(period_ns / 2.0);
@@ -68,6 +70,7 @@ module wte_tb;
     wait (clocks_running);
     #(period_ns * 0.37);
     forever begin
+      wait (!clocks_held);
       trace_clk = 1;
       #(period_ns * 0.625);
       trace_clk = 0;
@@ -1045,6 +1048,56 @@ module wte_tb;
       gen_rate[s] = 0;
     drain("end");
     check_counters("end");
+    link_down_drops();
+  endtask
+
+  // Events while the link is down, with the FIFO empty and every queue free,
+  // are dropped and counted, and none of them is a refusal. The markers after
+  // the resync must therefore carry every one of them.
+  task automatic link_down_drops();
+    bit [31:0] status;
+    longint drops;
+    longint markers;
+
+    write_ok(ADDR_COUNTER_CLEAR, 1);
+    set_counter_base();
+    @(negedge trace_clk) trace_rst_n = 0;
+    scoreboard.begin_loss(cycle - reset_reach);
+    scoreboard.add_clear(cycle - reset_reach);
+    scoreboard.expect_sync = 1;
+    do
+      read_ok(ADDR_STATUS, status);
+    while (status[3] && cycle < scoreboard.regions[$].start + 200);
+    if (status[3])
+      error("STATUS.LINK_UP stays set in trace reset");
+
+    // returns ten cycles apart per warp, so that each one after the first is a full packet
+    paused = 1;
+    for (int round = 0; round < 4; round++)
+      for (int w = 0; w < 2; w++) begin
+        step_t st = idle_step();
+        for (int s = 0; s < 4; s++)
+          st.ev[s] = make_indirect(s, w, rng.range(4, 24));
+        plan.push_back(st);
+        plan_idle(4);
+      end
+    paused = 0;
+    wait_plan();
+    read_ok(ADDR_STATUS, status);
+    if (status[3])
+      error("STATUS.LINK_UP set while the trace reset is held");
+
+    @(negedge trace_clk) trace_rst_n = 1;
+    wait_link_up(2000);
+    scoreboard.end_loss(cycle);
+    drain("events while the link is down");
+    for (int s = 0; s < 4; s++) begin
+      read_counter(12'h110 + 12'(32 * s), drops);
+      markers = scoreboard.marker_drops[s] - base_drops[s];
+      if (drops != 8 || markers != 8)
+        error($sformatf("link down: 8 packets of SM%0d sent, SM%0d_DROPS %0d, markers count %0d", s, s, drops, markers));
+    end
+    check_counters("events while the link is down", 0);
   endtask
 
   task automatic rated_load();
@@ -1278,6 +1331,45 @@ module wte_tb;
       gen_rate[s] = 0;
     drain("stalls");
     check_counters("stalls");
+    scan_shift_stream();
+  endtask
+
+  // In scan shift every flop runs on scan_clk, and the chains exist only in
+  // the layout, so the RTL shifts nothing out. The stream still moves on
+  // scan_clk alone, which shows that the trace flops take that clock. This
+  // ends the run, because the domains leave it out of step.
+  task automatic scan_shift_stream();
+    bit [127:0] offered;
+    int moves = 0;
+
+    ready_mode = READY_LOW;
+    for (int s = 0; s < 4; s++)
+      gen_rate[s] = 128;
+    wait_cycles(200);
+    pause_events();
+    wait_cycles(20);
+    if (m_axis_tvalid !== 1'b1) begin
+      error("no beat offered before scan shift");
+      return;
+    end
+    offered = m_axis_tdata;
+
+    // functional clocks stop low, then the muxes switch to scan_clk
+    clocks_held = 1;
+    #(period_ns * 4.0);
+    scan_mode = 1;
+    scan_en = 1;
+    #(period_ns * 4.0);
+    m_axis_tready = 1;
+    repeat (20) begin
+      #5.0 scan_clk = 1;
+      #5.0 scan_clk = 0;
+      if (m_axis_tvalid !== 1'b1 || m_axis_tdata !== offered)
+        moves++;
+    end
+    $display("scan shift: stream changed after %0d of 20 scan_clk edges", moves);
+    if (moves == 0)
+      error("offered beat not taken in 20 scan_clk cycles of scan shift");
   endtask
 
   // planned steps move the timestamp by less than half its range
@@ -1333,6 +1425,16 @@ module wte_tb;
       gen_rate[s] = 200;
     wait_cycles(500);
 
+    // One clear is written ahead of the cfg reset, so that the reset returns
+    // COUNTER_CLEAR's write history. The counters must count on across it.
+    pause_events();
+    drain("before the cfg reset");
+    write_ok(ADDR_COUNTER_CLEAR, 1);
+    set_counter_base();
+    wait_cycles(8);
+    paused = 0;
+    wait_cycles(300);
+
     // the capture stops when the reset lands, so events are held off around it
     pause_events();
     @(negedge cfg_clk) cfg_rst_n = 0;
@@ -1352,6 +1454,13 @@ module wte_tb;
     reg_warp_mask = '1;
     reg_addr_low = 0;
     reg_addr_high = '1;
+    drain("over the cfg reset");
+    check_counters("over the cfg reset");
+
+    // a clear after the reset still acts
+    write_ok(ADDR_COUNTER_CLEAR, 1);
+    set_counter_base();
+    check_counters("clear after the cfg reset");
     wait_cycles(4);
     paused = 0;
 
@@ -1549,6 +1658,54 @@ module wte_tb;
     if (drops_second != drops_first)
       error($sformatf("%0d packets dropped in a flush", drops_second - drops_first));
     check_counters("flush");
+
+    // A capture start written while a walk is held up by a full FIFO. Events
+    // offered meanwhile must be rejected, and every warp's atoms must still
+    // be walked, so the synced vectors are not cleared before the walk ends.
+    start_capture();
+    resume_events();
+    sync_warps(0, 64, "64 warps synced before a capture start in a walk");
+    read_drops(drops_first);
+    ready_mode = READY_LOW;
+    fill_fifo(0, 64, 96, level);
+    for (int round = 0; round < 2; round++)
+      for (int w = 0; w < 64; w++) begin
+        step_t st = idle_step();
+        for (int s = 0; s < 4; s++)
+          st.ev[s] = make_direct(s, w, round == 0);
+        plan.push_back(st);
+      end
+    wait_plan();
+    walks_before = scoreboard.walk_packets;
+    flush_now();
+    write_ok(ADDR_CTRL, {29'd0, reg_addr_filter, 2'b01});
+    expect_read(ADDR_CTRL, 1, "CTRL after a capture start in a held walk");
+    for (int s = 0; s < 4; s++)
+      gen_rate[s] = 64;
+    wait_cycles(300);
+    for (int s = 0; s < 4; s++)
+      gen_rate[s] = 0;
+    wait_cycles(10);
+    read_ok(ADDR_STATUS, data);
+    if (data[1:0] !== 2'b10)
+      error($sformatf("STATUS %h while a held walk runs", data));
+    ready_mode = READY_HIGH;
+    flush_cycle = cycle;
+    do
+      read_ok(ADDR_STATUS, data);
+    while (!data[0] && cycle < flush_cycle + 5000);
+    if (!data[0])
+      error("capture did not start after the held walk");
+    reg_enable = 1;
+    scoreboard.add_clear(cycle);
+    drain("capture start in a held walk");
+    if (scoreboard.walk_packets - walks_before != 256)
+      error($sformatf("%0d walk packets for 256 warps with atoms after a capture start in the walk",
+                      scoreboard.walk_packets - walks_before));
+    read_drops(drops_second);
+    if (drops_second != drops_first)
+      error($sformatf("%0d packets dropped around a capture start in a walk", drops_second - drops_first));
+    check_counters("capture start in a held walk");
   endtask
 
   // flush after a core reset with half the warps active
@@ -1803,6 +1960,44 @@ module wte_tb;
     poll_flush_done(3000, done_cycle);
     drain("ages");
     check_counters("ages");
+
+    // every warp of every SM, first recent by the previous half, then not recent
+    write_setting(ADDR_WARP_MASK_LO, 32'hFFFF_FFFF);
+    for (int s = 0; s < 4; s++) begin
+      gen_warps[s] = 64;
+      warp_order[s].delete();
+    end
+    start_capture();
+    resume_events();
+    warm_up();
+    for (int s = 0; s < 4; s++)
+      gen_rate[s] = 0;
+    drain("64 warps synced");
+    paused = 1;
+    plan_ts = ts_value;
+    boundary = (plan_ts & 20'h8_0000) + 20'h8_0000;
+    plan_ts_to(boundary + 20'h10);
+    plan_every_warp(1);
+    plan_ts_to(boundary + 20'h8_0010);
+    plan_ts_to(boundary + 20'h10);
+    plan_every_warp(4);
+    paused = 0;
+    wait_plan();
+    drain("ages of every warp");
+    check_counters("ages of every warp");
+  endtask
+
+  // one return for every warp of every SM at the planned timestamp
+  task automatic plan_every_warp(input int gap);
+    for (int w = 0; w < 64; w++) begin
+      step_t st = idle_step();
+      st.set_ts = 1;
+      st.ts = plan_ts;
+      for (int s = 0; s < 4; s++)
+        st.ev[s] = make_indirect(s, w, 4);
+      plan.push_back(st);
+      plan_idle(gap);
+    end
   endtask
 
   // AXI4-Lite corner cases
