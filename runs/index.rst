@@ -1,0 +1,88 @@
+Runs
+====
+
+Each row is one run of the flow. Slack is the worst at SS in mode ``func``
+(setup) and the worst over every corner and mode (hold), from sign-off's
+extraction where sign-off ran and from the flow's own estimate otherwise.
+Area is the standard-cell area without fill. The records below the table
+give the cause and fix of each run that decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC markers
+     - Area (um2)
+   * - queue depth trials
+     - 97ab1c1
+     - synthesis, depths 2 to 8
+     - 3 to 26 spare (estimate)
+     - 0
+     -
+     -
+     -
+     - 9,110 to 10,949 with macros
+   * - first placement
+     - df49ebc
+     - placement
+     - +25 (ideal clocks)
+     - 0
+     -
+     - 0
+     -
+     - 8,408
+   * - 4
+     - e4af54d (netlist of 16:52)
+     - routed, sign-off timing groups
+     - +31
+     - 0
+     - -1.8 (shift, FF)
+     - 0
+     - 0 router
+     - 8,937
+   * - 5
+     - e4af54d (netlist of 16:52)
+     - routed, sign-off timing groups
+     - +31.0
+     - 0
+     - +7.8 (shift, FF)
+     - 0
+     - 0 router
+     - 8,937
+   * - 6
+     - 4e7f77f
+     - full sign-off, FAIL (LVS wells, record)
+     - +52.7
+     - 0
+     - +6.5 (shift, FF)
+     - 0
+     - 0 judged
+     - 8,916
+   * - final
+     - layout 95c6f28, bench 475247f
+     - full sign-off, PASS
+     - +52.7
+     - 0
+     - +6.5 (shift, FF)
+     - 0
+     - 0 judged
+     - 8,916
+
+Records
+-------
+
+.. toctree::
+   :maxdepth: 1
+
+   001-queue-depth
+   002-first-placement
+   003-resync-at-rated-load
+   004-first-route
+   005-first-signoff
+   006-final-signoff
