@@ -73,8 +73,8 @@ The figures went into ``runs/signoff.csv``. ::
      - Cells
      - Area (um2)
    * - cross-domain
-     - 0
-     - 0.0
+     - 128
+     - 10.5
    * - macro pins
      - 594
      - 47.7
@@ -85,21 +85,22 @@ The figures went into ``runs/signoff.csv``. ::
      - 3,583
      - 214.5
    * - other
-     - 350
-     - 28.9
+     - 222
+     - 18.4
    * - total
      - 5,591
      - 376.6, 4.22% of 8,915.8 um2 against the budget of 8%
 
-The plan expected about 1,500 cross-domain buffers on the cfg to core paths.
-None were needed, because the cfg tree was delayed to the core tree's mean
-insertion (within 4 ps at every corner by sign-off's mean arrivals). The class
-comes from where a buffer's chain of buffers starts and ends, so a
-cross-domain path with logic between its launching flop and the buffer would
-count as other. The other class is 0.3% of the cell area, so the total stays
-within budget whichever way those 350 cells are read. Scan shift takes the
-most, as the plan expected, since scan paths are short and the trees of
-neighbouring chains differ.
+A buffer is classed by its loads first (a macro pin, a scan input), then by
+its source (a port), and otherwise by the clocks of the shortest functional
+path through it at FF: a path that starts and ends in different clocks is
+cross-domain. The first version of the report classed by structure alone,
+stopped at the first logic gate and read 0 cross-domain buffers, which was
+wrong. The plan expected about 1,500 buffers on the cfg to core paths. Only
+128 were needed, because the cfg tree was delayed to the core tree's mean
+insertion (within 4 ps at every corner by sign-off's mean arrivals). Scan
+shift takes the most, since scan paths are short and neighbouring chains'
+trees differ.
 
 Other figures: static IR drop 1.204% on VDD (8.43 mV) and 1.191% on VSS
 (8.34 mV), both worst at a state macro, fed over the 17 M7 supply pins; power

@@ -1,5 +1,10 @@
+# the fast corner in the functional mode, where hold binds
+set corners {ff}
+set modes {func}
 source [file join [file dirname [info script]] .. flow load.tcl]
-load_stage $::env(REPORT_ODB) 0
+set ::clock_tree_built 1
+load_stage $::env(REPORT_ODB)
+estimate_parasitics -placement
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -128,6 +133,17 @@ proc classify {inst} {
   set source [chain_source $inst]
   if {$source eq "port"} {
     return "port inputs"
+  }
+  # a path between domains, found by the clocks of the shortest path through the cell, since
+  # logic between the launching flop and the buffer hides it from the chain of buffers
+  set paths [find_timing_paths -through [get_pins [$inst getName]/A] -path_delay min -group_path_count 1]
+  if {[llength $paths]} {
+    set path [lindex $paths 0]
+    set start_clock [$path startpoint_clock]
+    set end_clock [$path endpoint_clock]
+    if {$start_clock ne "NULL" && $end_clock ne "NULL" && [get_name $start_clock] ne [get_name $end_clock]} {
+      return "cross-domain"
+    }
   }
   if {$source ne "" && [regexp {^(SDF|DFF)} [[[$source getInst] getMaster] getName]]} {
     set from [domain_of [$source getInst]]
