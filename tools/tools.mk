@@ -27,7 +27,10 @@ KIT_LIBS := $(foreach vt,LVT SLVT,\
 SYNTH_DIR := build/wte/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/wte.synth.v
 
-$(SYNTH_NETLIST): tools/synth.tcl $(SDC_FUNC) $(RTL_FILES)
+$(SYNTH_DIR)/inputs.sha: tools/synth.tcl $(SDC_FUNC) $(RTL_FILES) design.json
+	$(content_stamp)
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	@mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
 	SYNTH_THREADS=$(THREADS) $(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(SDC_FUNC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
