@@ -10,6 +10,16 @@ WRAPPER_SOURCES := tests/wrappers_tb.sv rtl/wte_sram_64x64.sv rtl/wte_sram_128x6
 SIGNOFF_CONFIG := signoff/wte.toml
 SIGNOFF_CORES ?= 4
 
+# content stamps
+# A stamp is rewritten only when the content of its inputs changes. A stage that depends on
+# stamps is therefore redone in a new checkout beside older results only where an input's
+# content changed, not where a file merely has a newer date.
+define content_stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $^ > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
 include tools/tools.mk
 include flow/stages.mk
 
@@ -17,7 +27,6 @@ include flow/stages.mk
 .PHONY: synth lec lec-placed lec-fault
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): design.json
 
 lec: $(SYNTH_NETLIST) tools/wte.lec.yaml tools/lec_netlist.py
 	@$(call run_lec,$(SYNTH_NETLIST),0)

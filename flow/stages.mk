@@ -20,27 +20,45 @@ define run_stage
 	  || (tail -30 $(PNR_DIR)/logs/$(notdir $@).log; exit 1)
 endef
 
-$(PNR_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(FLOW_COMMON)
+$(PNR_DIR)/stamps/floorplan.sha: flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(FLOW_COMMON)
+	$(content_stamp)
+
+$(PNR_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) $(PNR_DIR)/stamps/floorplan.sha
 	$(call run_stage,flow/floorplan.tcl)
 	@grep '^floorplan:' $(PNR_DIR)/logs/1_floorplan.odb.log
 
-$(PNR_DIR)/2_pdn.odb: $(PNR_DIR)/1_floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
+$(PNR_DIR)/stamps/pdn.sha: flow/pdn.tcl $(FLOW_COMMON)
+	$(content_stamp)
+
+$(PNR_DIR)/2_pdn.odb: $(PNR_DIR)/1_floorplan.odb $(PNR_DIR)/stamps/pdn.sha
 	$(call run_stage,flow/pdn.tcl)
 
-$(PNR_DIR)/3_scan.odb: $(PNR_DIR)/2_pdn.odb flow/scan_swap.tcl $(FLOW_COMMON)
+$(PNR_DIR)/stamps/scan.sha: flow/scan_swap.tcl $(FLOW_COMMON)
+	$(content_stamp)
+
+$(PNR_DIR)/3_scan.odb: $(PNR_DIR)/2_pdn.odb $(PNR_DIR)/stamps/scan.sha
 	$(call run_stage,flow/scan_swap.tcl)
 	@grep '^scan:' $(PNR_DIR)/logs/3_scan.odb.log | grep -v kept
 
-$(PNR_DIR)/4_place.odb: $(PNR_DIR)/3_scan.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
+$(PNR_DIR)/stamps/place.sha: flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
+	$(content_stamp)
+
+$(PNR_DIR)/4_place.odb: $(PNR_DIR)/3_scan.odb $(PNR_DIR)/stamps/place.sha
 	$(call run_stage,flow/place.tcl)
 
 $(PNR_DIR)/4_place.v $(PNR_DIR)/4_place.def: $(PNR_DIR)/4_place.odb
 
-$(PNR_DIR)/5_cts.odb: $(PNR_DIR)/4_place.odb flow/cts.tcl $(FLOW_COMMON) $(SDC_SHIFT)
+$(PNR_DIR)/stamps/cts.sha: flow/cts.tcl $(FLOW_COMMON) $(SDC_SHIFT)
+	$(content_stamp)
+
+$(PNR_DIR)/5_cts.odb: $(PNR_DIR)/4_place.odb $(PNR_DIR)/stamps/cts.sha
 	$(call run_stage,flow/cts.tcl)
 	@grep '^cts:' $(PNR_DIR)/logs/5_cts.odb.log | grep -v buffered
 
-$(PNR_DIR)/6_final.odb: $(PNR_DIR)/5_cts.odb flow/route.tcl $(FLOW_COMMON) $(SDC_SHIFT)
+$(PNR_DIR)/stamps/route.sha: flow/route.tcl $(FLOW_COMMON) $(SDC_SHIFT)
+	$(content_stamp)
+
+$(PNR_DIR)/6_final.odb: $(PNR_DIR)/5_cts.odb $(PNR_DIR)/stamps/route.sha
 	$(call run_stage,flow/route.tcl)
 	@grep '^route:' $(PNR_DIR)/logs/6_final.odb.log
 
