@@ -103,3 +103,10 @@ max = 24.0
 [[goal]]
 figure = "bench_trace_beats_per_cycle"
 min = 1.0
+
+# outline fixed at RTL freeze: die 184.032 x 115.020 um (core 179.712 x 110.700 um
+# at 54% utilization and 1.6 to 1, 2.16 um margins)
+[[goal]]
+figure = "die_area_um2"
+min = 21160.0
+max = 21170.0
