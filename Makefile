@@ -22,6 +22,8 @@ endef
 
 include tools/tools.mk
 include flow/stages.mk
+include flow/handoff.mk
+include flow/picture.mk
 
 # synthesis and equivalence
 .PHONY: synth lec lec-placed lec-fault

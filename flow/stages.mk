@@ -158,33 +158,3 @@ check-floorplan-cases: $(PNR_DIR)/4_place.odb scripts/check_floorplan.tcl
 	  fi; \
 	  echo "case $$name: failed as expected"; \
 	done
-
-# hand-off views
-# The timing views come from a copy of the functional constraints without the port drivers,
-# because a timing view would count the driver into every arc.
-HANDOFF_DIR ?= build/wte/handoff
-
-$(HANDOFF_DIR)/wte_view.sdc: $(SDC_FUNC)
-	@mkdir -p $(HANDOFF_DIR)
-	grep -v '^set_driving_cell' $(SDC_FUNC) > $@
-
-$(HANDOFF_DIR)/wte.%.lib: $(PNR_DIR)/6_final.odb $(HANDOFF_DIR)/wte_view.sdc flow/handoff.tcl
-	@mkdir -p $(PNR_DIR)/logs
-	$(PNR_ENV) HANDOFF_CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_DIR)/wte_view.sdc \
-	  $(PNR) -exit flow/handoff.tcl > $(PNR_DIR)/logs/handoff_$*.log 2>&1 \
-	  || (tail -30 $(PNR_DIR)/logs/handoff_$*.log; exit 1)
-
-.PHONY: handoff
-handoff: $(PNR_DIR)/6_final.gds $(HANDOFF_DIR)/wte.ss.lib $(HANDOFF_DIR)/wte.tt.lib $(HANDOFF_DIR)/wte.ff.lib
-	cp $(PNR_DIR)/6_final.gds $(HANDOFF_DIR)/wte.gds
-	cp $(SDC_FUNC) $(SDC_SHIFT) $(HANDOFF_DIR)/
-	ls -l $(HANDOFF_DIR)
-
-# the README's picture of the routed layout, drawn from the GDS
-$(PNR_DIR)/layout.png: $(PNR_DIR)/6_final.gds flow/layout_picture.py
-	PICTURE_GDS=$< PICTURE_LYP=$(PLATFORM_DIR)/KLayout/asap7.lyp PICTURE_PNG=$@ PICTURE_WIDTH=800 \
-	  $(PYTHON_EXE) flow/layout_picture.py > $(PNR_DIR)/logs/layout_picture.log 2>&1 \
-	  || (tail -20 $(PNR_DIR)/logs/layout_picture.log; exit 1)
-
-.PHONY: layout-picture
-layout-picture: $(PNR_DIR)/layout.png
