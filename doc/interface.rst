@@ -322,8 +322,12 @@ Requests that meet
    * - a drop while an overflow marker waits
      - the dropped count grows by one, and one marker carries the total
    * - a capture start during a flush
-     - ``ENABLE`` reads 1 at once. The lanes accept events, and the ``synced``
-       vectors are cleared, when the walk ends.
+     - ``ENABLE`` reads 1 at once. The capture starts one or two core cycles
+       after the last lane's walk has ended, and which of the two is free.
+       A decoder may rely only on the order: every walk packet of an SM is
+       in its queue before the capture starts, so it is written ahead of that
+       SM's first event packet of the new capture, and the sync beat of the
+       capture start may come before or after any walk packet still waiting.
    * - a flush while the capture is stopped and nothing is pending
      - the walk runs, sends nothing, and ``FLUSH_DONE`` is set
    * - a write or read to an unmapped address
