@@ -470,5 +470,502 @@ Size and timing
      - 840 ps of logic per cycle, minus 240 ps of macro read with its 10%
        derate
 
-The timing budgets, the floorplan and the clock trees are derived in the
-integration notes.
+The port budgets are listed in the integration notes. The floorplan and the
+clock trees are derived below.
+
+Floorplan
+---------
+
+The block sits under its column of four SMs. Each SM's event port enters on
+the bottom edge under that SM's lane, the stream leaves on the right edge and
+the AXI4-Lite slave is reached from the left edge. The outline, the ten macros
+and the pins are fixed, and the logic is placed freely between them. Measured
+figures in this section and the next come from the final layout and its
+sign-off run (run record Final sign-off) unless another run is named.
+
+Outline
+~~~~~~~
+
+The core must hold the synthesized cells, the growth from the scan swap, the
+taps and the macros at 54% utilization. The scan swap replaces 11,931
+flip-flops by scan flip-flops before placement, and its area is counted ahead.
+The macro areas are those of their LEF outlines (8.36 by 28.0 um for the
+64x64 macro, 8.36 by 33.6 um for the 128x64 macro).
+
+.. list-table:: Area at 54% utilization
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - standard cells after synthesis (48,878 cells)
+     - 7,328.7
+   * - scan swap of 11,931 flip-flops
+     - 869.8
+   * - taps and endcaps (estimate)
+     - 95.6
+   * - eight 64x64 and two 128x64 macros
+     - 2,434.4
+   * - sum
+     - 10,728.5
+   * - core needed at 54%
+     - 19,866.7
+
+The die is H tall and 1.6H wide, with a margin m of 2.16 um on every side,
+so the core area is (1.6H - 2m)(H - 2m). Setting this to
+19,866.7 um2 gives H = 114.94 um. The core height is rounded to a whole number
+of row pairs (0.54 um), which gives 410 rows or 110.700 um. The die is then
+115.020 um tall and 184.032 um wide, and the core is 179.712 um wide, or 3,328
+sites of 0.054 um. The margin is the smallest common multiple of the row
+height (0.27 um) and the M4 track pitch (0.048 um), so a macro placed at a
+multiple of 2.16 um has its M4 pins on tracks.
+
+The first placement run derived the same outline from 7,313, 870, 96 and
+2,434 um2, and the outline was fixed at RTL freeze. Its die area is held as a
+sign-off goal.
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - core
+     - 179.712 x 110.700 um (19,894.1 um2), 410 rows of 3,328 sites
+   * - die
+     - 184.032 x 115.020 um (21,167.4 um2), aspect 1.600
+   * - utilization after taps, with the scan swap, before placement
+     - 53.9%
+   * - utilization routed, with clock trees, hold and repair cells
+     - 57.5%
+
+Macros
+~~~~~~
+
+A lane reads and writes its two state macros in P1 to P3, between its port
+registers at the bottom edge and its encoder above. Each lane's state pair
+therefore stands directly above that lane's event pins, in a row from
+y = 12.96 um to 40.96 um. The band below the row (10.8 um, 40 rows) holds the
+port registers. The four lanes share the core width equally (44.928 um each),
+and neighbouring lanes keep 1 um between their macros, because the macros' M1
+to M3 obstructions reach their edges and break the spacing rule when the
+macros abut (run record First routed layouts).
+
+All signal pins of the macro lie on one long edge. The left macro of each pair
+is mirrored (MY), so the two macros face each other across a channel that
+holds the lane's P1 to P3 registers and the state update. A channel needs at
+least 14 um of rows so that every row gets taps, plus the 2 um halo of each
+macro, which makes the smallest channel 18 um. The lanes leave 27.1 um
+(lanes 1 and 2) and 27.7 um (lanes 0 and 3).
+
+The output FIFO's two macros form a second face-to-face pair in the
+upper-right corner, with a 20.5 um channel for the FIFO control and the
+pointer synchronizers. The write side faces the packing tree, which fills the
+upper part of the core, and the read side lies next to the stream registers
+and pins on the right edge below the pair. The trace domain (300 flip-flops
+and the two read ports) therefore stays within that corner, and its tree is
+the shortest of the four (157.6 ps at SS). Stacking the pair along the right
+edge was rejected in the design review (first review, R8), because it would
+take about 71 um of the 72 um above lane 3's state pair, where the stream pins
+and registers stand.
+
+.. list-table:: Macro placement (lower-left corner in um, halo 2 um)
+   :header-rows: 1
+
+   * - Macro
+     - x
+     - y
+     - Orientation
+   * - ``u_laneN.u_state.u_sram_lo`` (bits 63:0), N = 0 to 3
+     - 2.160, 47.628, 92.556, 137.484
+     - 12.960
+     - MY
+   * - ``u_laneN.u_state.u_sram_hi`` (bits 127:64), N = 0 to 3
+     - 38.178, 83.106, 128.034, 173.502
+     - 12.960
+     - R0
+   * - ``u_out_fifo.u_sram_lo`` (bits 63:0)
+     - 144.612
+     - 77.760
+     - MY
+   * - ``u_out_fifo.u_sram_hi`` (bits 127:64)
+     - 173.502
+     - 77.760
+     - R0
+
+Each macro brings about 200 signal pins to its inner edge. A strip 3 um wide
+in front of that edge, starting 0.5 um beyond the halo to clear the endcaps,
+is held to 50% placement density so that the router can reach the pins. The
+strips serve placement alone and are removed before filler placement, because
+rows left without fill cut n-wells off their taps (run record First full
+sign-off).
+
+Pins
+~~~~
+
+Pins are placed on M5 on the bottom edge and on M4 on the left and right
+edges. ``core_clk`` and ``core_rst_n`` are placed at the lower-left corner.
+Every other pin is at least two tracks from the next and 3 um clear of the
+corners. Each group is held to its own stretch of edge, and the order within
+a stretch is left to the pin placer. The top edge has no pins.
+``sm_timestamp`` feeds all four lanes and enters at the middle of the bottom
+edge.
+
+.. list-table:: Pin order (um along the edge, from the lower-left corner)
+   :header-rows: 1
+
+   * - Edge
+     - Stretch
+     - Pins
+   * - bottom
+     - 2.65, 3.66
+     - ``core_clk``, ``core_rst_n``
+   * - bottom
+     - 4.7 to 46.6
+     - SM0 event port (134 pins), under lane 0
+   * - bottom
+     - 47.6 to 88.5
+     - SM1 event port, under lane 1
+   * - bottom
+     - 89.0 to 95.0
+     - ``sm_timestamp`` (20 pins)
+   * - bottom
+     - 95.5 to 136.4
+     - SM2 event port, under lane 2
+   * - bottom
+     - 137.4 to 181.0
+     - SM3 event port, under lane 3
+   * - right
+     - 42.0 to 76.8
+     - ``m_axis_*``, ``trace_clk`` (at 42.0), ``trace_rst_n`` (133 pins),
+       between the state row and the FIFO
+   * - left
+     - 3.0 to 41.0
+     - ``scan_*`` (35 pins), ``scan_clk`` at 40.9
+   * - left
+     - 42.0 to 112.0
+     - ``s_axil_*``, ``cfg_clk`` (at 42.0), ``cfg_rst_n`` (108 pins)
+
+Power grid
+~~~~~~~~~~
+
+VDD and VSS form one mesh. Rails on M1 and M2 follow the rows, M5 and M6
+straps cross the standard-cell area, and M7 straps run over the whole core as
+the block's supply pins. Over each macro, within its halo, M5 straps at the
+2.16 um grid step cross the macro's M4 supply rails and tie them to M6 and
+M7. The V6 cuts are set to a pitch of 0.078 um, because cuts at the grid
+generator's default pitch break the V6 spacing rule.
+
+.. list-table:: Power grid (um, pitch between straps of one net)
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Spacing
+     - Pitch
+   * - M1, M2 rails
+     - along the rows
+     - 0.018
+     -
+     - 0.54
+   * - M5
+     - vertical
+     - 0.12
+     - 0.072
+     - 5.4
+   * - M6
+     - horizontal
+     - 0.288
+     - 0.096
+     - 5.4
+   * - M7, supply pins
+     - vertical
+     - 0.544
+     - 0.096
+     - 10.8
+   * - M5 over the macros
+     - vertical
+     - 0.12
+     - 0.072
+     - 2.16
+
+The 5.4 um pitch is 20 rows, and the 10.8 um pitch of M7 gives 17 straps of
+each net across the core, which are the 17 supply pins of that net.
+
+Sign-off computes the static drop at the power of the workload run at TT
+(91.0 mW at 0.7 V, an estimate), with each net fed over its 17 M7 pins. The
+macros draw 66.9 mW of it, from their typical Liberty views plus the stated
+1.2 mW per 64x64 macro and 1.6 mW per 128x64 macro. The limit of 2% is 14 mV,
+and both worst points lie in the middle of the state row.
+
+.. list-table:: Static IR drop (estimate, typical-only macro views)
+   :header-rows: 1
+
+   * - Net
+     - Drop
+     - Worst point
+   * - VDD
+     - 1.204% (8.43 mV)
+     - ``u_lane0.u_state.u_sram_hi`` at (42.4, 26.9) um
+   * - VSS
+     - 1.191% (8.34 mV)
+     - ``u_lane1.u_state.u_sram_lo`` at (51.8, 26.9) um
+
+Clocking
+--------
+
+Each functional clock enters at its pin and passes a root buffer (BUFx16f)
+and the clock mux that selects ``scan_clk`` in shift mode. The mux is an AO22
+cell with an inverted select, since the kit has no mux cell. Each clock then
+drives a tree of its own. The core root mux is placed at the ``core_clk`` pin
+in the lower-left corner. ``scan_clk`` reaches the three muxes through a small
+tree of its own, which the tree builder balances against the depth of the
+tree behind each mux.
+
+.. list-table:: Clock trees (tree builder's report)
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Sinks
+     - Tree buffers
+     - Levels
+   * - ``core_clk``
+     - bottom, x = 2.65 um
+     - 11,187
+     - 414
+     - 7 to 8
+   * - ``cfg_clk``
+     - left, y = 42.0 um
+     - 488
+     - 18, and 5 delay buffers
+     - 4
+   * - ``trace_clk``
+     - right, y = 42.0 um
+     - 300
+     - 10
+     - 5
+   * - ``scan_clk``
+     - left, y = 40.9 um
+     - 3 root muxes
+     - 8
+     - 2 to 6
+
+.. list-table:: Tree settings
+   :header-rows: 1
+
+   * - Setting
+     - Value
+   * - buffers
+     - BUFx4, BUFx6f, BUFx8, BUFx12f and BUFx16f, all SLVT
+   * - root buffer
+     - BUFx16f (SLVT), with a non-default rule on the root net
+   * - builder's skew target
+     - 40 ps
+   * - slew at the registers
+     - 60 ps
+   * - clock routing
+     - M4 to M7
+   * - trunk
+     - every clock net spanning 40 um or more, kept on M6 and M7 (56 nets)
+   * - macro clock pins
+     - one BUFx12f (SLVT) per macro and clock, 12 in all
+   * - cfg delay
+     - BUFx4 (SLVT) stages before the cfg mux
+
+While the tree is built, clock wires are estimated with the resistance of M5,
+about a third of the kit's default clock estimate, since clock nets route on
+M4 and above. Each queue and encoder clock gate stands in place of a tree
+buffer rather than adding a level below the leaves.
+
+A macro clock pin loads its net like a hundred registers (25 fF). Left to the
+tree builder, the macros would get a tree of their own and be clocked well
+before their registers. They are therefore taken off the clock nets before
+the tree is built. Afterwards each gets a BUFx12f at its pins, driven from the
+nearest tree buffer one level above the register leaves, so that the macros
+arrive within the spread of their registers. The two clock pins of a state
+macro share one buffer. The FIFO macros have one on ``wclk`` and one on
+``rclk``.
+
+Paths between ``cfg_clk`` and ``core_clk`` are single-cycle paths of the core
+clock (see Clocks and modes), and the two clocks enter at separate pins with
+no common tree. The cfg tree is therefore delayed until its mean arrival
+matches the core tree's, so that these paths see only the spread within each
+tree. The delay stands between the ``cfg_clk`` root buffer and the cfg mux,
+so that ``scan_clk`` keeps its balance in shift mode. The flow adds one BUFx4
+stage at a time until the cfg mean arrival at SS, from placement parasitics,
+is no more than 10 ps below the core mean. The final layout took five stages
+(123.8 ps to 226.4 ps against 233.3 ps). At sign-off the cfg mean arrival
+differs from the core mean by +1.1, -1.6 and -3.9 ps at SS, TT and FF,
+against the 30 ps allowed in the integration notes (Clocks).
+
+Insertion and skew
+~~~~~~~~~~~~~~~~~~
+
+The insertion delay of the core tree was planned by segment at SS, before the
+5% derate. The table compares the plan with the latest ``core_clk`` branch in
+sign-off's worst setup path at SS (the launch clock of a path into lane 2's
+encoder), which includes the late derate. The tree builder made no separate
+trunk. The four levels above the leaves each span 40 um or more and are
+routed on M6 and M7, and the trunk and tree segments are compared together.
+
+.. list-table:: ``core_clk`` insertion at SS (ps)
+   :header-rows: 1
+
+   * - Segment
+     - Planned
+     - Measured
+   * - pin, root buffer and mux
+     - 40
+     - 46.9
+   * - trunk and tree
+     - 155 (45 and 110)
+     - 141.9 (four levels)
+   * - leaf buffer and wire
+     - 95
+     - 51.5
+   * - total
+     - 290, about 305 with the derate
+     - 240.3, derate included
+
+The limits are 350 ps of insertion and 80 ps of skew for every clock at every
+corner, and the plan allowed about 305 ps and 50 ps for ``core_clk`` at SS.
+Insertion below is the latest arrival at a register or macro clock pin and
+skew the spread of arrivals, on rising edges, with the early and late derates
+applied and no common path removed. The derates alone spread a tree of about
+240 ps by about 20 ps, which brings the core skew at SS just over the 50 ps
+planned. The figures come from the project's clock check on the extracted
+final layout.
+
+.. list-table:: Clock insertion and skew (ps)
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - 244.0, skew 51.8
+     - 186.2, skew 37.8
+     - 158.7, skew 34.0
+   * - ``cfg_clk``
+     - 239.1, skew 35.5
+     - 181.7, skew 26.9
+     - 151.0, skew 22.7
+   * - ``trace_clk``
+     - 157.6, skew 30.4
+     - 122.8, skew 23.5
+     - 104.8, skew 20.0
+   * - ``scan_clk`` (shift)
+     - 273.8, skew 58.4
+     - 209.1, skew 43.6
+     - 174.9, skew 36.4
+
+Hold buffers
+~~~~~~~~~~~~
+
+Hold is repaired after the clock tree, after global routing and again on
+extracted parasitics, mostly with HB delay cells (5,491 of the 5,591 cells).
+The delay cells are barred from every other step. The first two repairs pad
+only the endpoints whose hold slack is under a margin of 12 ps. The margin was
+raised from 5 ps after the first routed layouts, where sign-off's extraction
+read FF hold up to 5 ps worse than the flow's estimate. The hold report
+classes a buffer by its loads first (a macro pin, a scan input), then by its
+source (a port), and otherwise by the clocks of the shortest path through it
+at FF.
+
+.. list-table:: Hold buffers by class
+   :header-rows: 1
+
+   * - Class
+     - Planned cells
+     - Cells
+     - Area (um2)
+   * - cross-domain (cfg to core)
+     - 1,500
+     - 128
+     - 10.5
+   * - macro pins (estimate)
+     - 1,600
+     - 594
+     - 47.7
+   * - port inputs
+     - 1,200
+     - 1,064
+     - 85.4
+   * - scan shift
+     - 1,000
+     - 3,583
+     - 214.5
+   * - other
+     - 1,000
+     - 222
+     - 18.4
+   * - total
+     - 6,300 (about 380 um2)
+     - 5,591
+     - 376.6
+
+The budget is 8% of the standard-cell area. The plan put it at about 620 um2
+of about 7,800 um2. The final layout has 8,915.8 um2 of standard cells, which
+makes the budget 713.3 um2, and the hold cells take 376.6 um2 (4.22%). The
+classes differ from the plan for these reasons.
+
+- The plan counted about 50 ps (four or five HB1 cells) for each cfg-to-core
+  endpoint, as if the two trees had nothing in common. The delayed cfg tree
+  brings the two mean arrivals within 4 ps, so these endpoints see only the
+  spread within each tree, and few cross-domain cells were needed.
+- The macros' typical view asks for 50 ps of hold at every corner, which
+  makes the macro-pin class an estimate. Write data, write address and
+  enables come straight from registers in the channel. Nearly all of these
+  cells sit on write-data pins, about one cell per pin and mostly HB2 or HB3,
+  where the plan counted about two cells per pin. The read addresses pass the
+  mux between the port registers and the flush walk and arrive late enough
+  without padding.
+- Port inputs come close to the plan. An input may change at the mean clock
+  arrival (minimum input delay 0), so the input buffer and the padding must
+  cover the register's hold time, the 10 ps uncertainty and the few ps by
+  which the port register's clock is late.
+- A scan path is a flip-flop's output wired straight to the next one's scan
+  input, and the scan inputs are timed in both modes. Neighbours in a chain
+  sit close together, and their clock arrivals at FF differ by at most 7.5 ps
+  in sign-off's timing. Such a path still has only about 15 ps of hold slack
+  at FF, close to the 12 ps margin. About 3,560 of the 11,931 scan inputs
+  took a cell, mostly a single HB1.
+- Other paths within one domain nearly always pass enough logic, and the core
+  tree's spread at FF (34.0 ps) is below the 50 ps planned.
+
+Scan chains
+~~~~~~~~~~~
+
+The sixteen chains are divided among the domains so that the longest chain
+is as short as it can be. Each domain gets one chain, and each further chain
+goes to the domain whose chains are then longest. Chains are stitched after
+global placement. A domain's flip-flops are sorted by x and cut into equal
+vertical stripes, one per chain, and each stripe is walked as a serpentine
+through horizontal bands 2.7 um (10 rows) tall, so that neighbours in a chain
+sit close together. ``scan_in[k]`` starts chain k and ``scan_out[k]`` ends
+it.
+In mode ``func`` each chain's scan ports are timed as ports of the chain's own
+domain.
+
+.. list-table:: Scan chains (stitching of the final layout)
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+     - Flip-flops each
+   * - 0
+     - ``trace_clk``
+     - 280
+   * - 1 to 14
+     - ``core_clk``
+     - 797 (odd chains) or 798 (even chains)
+   * - 15
+     - ``cfg_clk``
+     - 486
+
+The 44 synchronizer stages (the reset synchronizers, the Gray pointers and
+the FIFO handshake) keep plain flip-flops and stay off the chains. A scan
+flip-flop would put its input mux between the two stages and hang the next
+scan input on the first stage's output, and both cut the time that the first
+stage has to settle.
