@@ -58,21 +58,29 @@ endef
 comma := ,
 
 # wrapper and model test, four-state
+WRAPPER_DIR ?= build/wte/wrappers
+
 .PHONY: wrappers-sim
 wrappers-sim: $(WRAPPER_SOURCES)
-	@mkdir -p build/wte/wrappers
-	$(SIM) sim $(WRAPPER_SOURCES) --top wrappers_tb --seed 1 > build/wte/wrappers/sim.log 2>&1; status=$$?; \
-	  tail -3 build/wte/wrappers/sim.log; exit $$status
+	@mkdir -p $(WRAPPER_DIR)
+	$(SIM) sim $(WRAPPER_SOURCES) --top wrappers_tb --seed 1 > $(WRAPPER_DIR)/sim.log 2>&1; status=$$?; \
+	  tail -3 $(WRAPPER_DIR)/sim.log; exit $$status
 
 # the test must fail on a state macro model that returns old data during a write
 WRAPPER_FAULT_SOURCES := $(filter-out models/fakeregfile_64x64.v,$(WRAPPER_SOURCES)) tests/cases/fakeregfile_64x64_read_first.v
 
 .PHONY: wrappers-fault
 wrappers-fault: $(WRAPPER_FAULT_SOURCES)
-	@mkdir -p build/wte/wrappers
-	@if $(SIM) sim $(WRAPPER_FAULT_SOURCES) --top wrappers_tb --seed 1 > build/wte/wrappers/fault.log 2>&1; then \
+	@mkdir -p $(WRAPPER_DIR)
+	@if $(SIM) sim $(WRAPPER_FAULT_SOURCES) --top wrappers_tb --seed 1 > $(WRAPPER_DIR)/fault.log 2>&1; then \
 	  echo "wrappers-fault: the wrong model passed"; exit 1; \
-	else grep -E '^FAIL|failed' build/wte/wrappers/fault.log; echo "wrappers-fault: the wrong model failed, as it must"; fi
+	else grep -E '^FAIL|failed' $(WRAPPER_DIR)/fault.log; echo "wrappers-fault: the wrong model failed, as it must"; fi
 
 # four-state run of a testbench: $(call sim_run,SOURCES,TOP,LOG)
 sim_run = $(SIM) sim $(1) --top $(2) --seed 1 > $(3) 2>&1
+
+# cell models for the own simulations: $(call cell_models,LIBS,OUT)
+cell_models = $(SYNTH) models $(addprefix --lib ,$(1)) -o $(2)
+
+# two-state build of a testbench, with Verilator's options
+SIM_BUILD = $(SIM) verilate
