@@ -49,12 +49,13 @@ lec-fault: $(SYNTH_NETLIST)
 .PHONY: wrappers wrappers-verilator
 wrappers: wrappers-sim wrappers-verilator
 
+# Verilator itself, not the simulator, since sign-off runs the testbench with these models in it
 wrappers-verilator: $(WRAPPER_SOURCES)
-	@mkdir -p build/wte/wrappers
-	verilator --binary --timing -Wno-fatal -Wno-LATCH --top-module wrappers_tb --Mdir build/wte/wrappers/obj \
-	  -o wrappers_tb $(WRAPPER_SOURCES) > build/wte/wrappers/verilator.log 2>&1 \
-	  || (tail -30 build/wte/wrappers/verilator.log; exit 1)
-	build/wte/wrappers/obj/wrappers_tb
+	@mkdir -p $(WRAPPER_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-LATCH --top-module wrappers_tb --Mdir $(WRAPPER_DIR)/obj \
+	  -o wrappers_tb $(WRAPPER_SOURCES) > $(WRAPPER_DIR)/verilator.log 2>&1 \
+	  || (tail -30 $(WRAPPER_DIR)/verilator.log; exit 1)
+	$(WRAPPER_DIR)/obj/wrappers_tb
 
 # sign-off
 .PHONY: bench function early early-synth signoff
@@ -88,7 +89,6 @@ CHECK_LAYOUT ?= 6_final
 CHECK_LAYOUT_ODB = $(PNR_DIR)/$(CHECK_LAYOUT).odb
 CHECK_LAYOUT_DEF = $(PNR_DIR)/$(CHECK_LAYOUT).def
 OWN_DIR := build/wte/own
-OPEN_CHECK = PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_init -threads 1
 SIM_CELL_LIBS := $(foreach lib,$(KIT_LIBS),$(if $(findstring _RVT_,$(lib))$(findstring fakeregfile,$(lib)),,$(lib)))
 SIM_MODELS := models/ICGx1_ASAP7_75t_L.v models/fakeregfile_64x64.v models/fakeregfile_128x64.v
 VERILATOR_OPTIONS := --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
@@ -100,12 +100,11 @@ own-checks: scan-shift xprop slvt-share utilization
 own-checks-cases: scan-shift-cases xprop-cases slvt-share-cases utilization-cases
 
 # gate models from the Liberty functions of the LVT and SLVT cells
-# the reader skips the clock gates, whose latch Liberty gives as a state table, so every size of
-# clock gate gets a copy of the project's own model
+# synthesis writes none for the clock gates, whose latch Liberty gives as a state table, so every
+# size of clock gate gets a copy of the project's own model
 $(OWN_DIR)/cells.v: $(SIM_CELL_LIBS) models/ICGx1_ASAP7_75t_L.v
 	@mkdir -p $(OWN_DIR)
-	yosys -q -l $(OWN_DIR)/cells.log -p "$(foreach lib,$(SIM_CELL_LIBS),read_liberty -ignore_miss_func $(lib);) \
-	  write_verilog -noattr $@.tmp"
+	$(call cell_models,$(SIM_CELL_LIBS),$@.tmp) > $(OWN_DIR)/cells.log 2>&1 || (cat $(OWN_DIR)/cells.log; exit 1)
 	for gate in $$(zcat -f $(SIM_CELL_LIBS) | sed -n 's/^ *cell *( *\(ICG[A-Za-z0-9_]*\).*/\1/p' | sort -u); do \
 	  [ $$gate = ICGx1_ASAP7_75t_L ] || sed "s/ICGx1_ASAP7_75t_L/$$gate/" models/ICGx1_ASAP7_75t_L.v >> $@.tmp; \
 	done
@@ -116,13 +115,13 @@ SCAN_DIR = $(OWN_DIR)/scan_$(CHECK_LAYOUT)
 
 $(SCAN_DIR)/wte.v: $(CHECK_LAYOUT_ODB) scripts/scan_chains.tcl
 	@mkdir -p $(SCAN_DIR)
-	SCAN_DEF=$(CHECK_LAYOUT_DEF) SCAN_TABLE=$(SCAN_DIR)/chains.txt SCAN_NETLIST=$@ $(OPEN_CHECK) scripts/scan_chains.tcl \
+	SCAN_DEF=$(CHECK_LAYOUT_DEF) SCAN_TABLE=$(SCAN_DIR)/chains.txt SCAN_NETLIST=$@ $(LAYOUT_CHECK) scripts/scan_chains.tcl \
 	  > $(SCAN_DIR)/chains.log 2>&1 || (grep -v '^\[INFO' $(SCAN_DIR)/chains.log; exit 1)
 
 define scan_shift_run
-verilator $(VERILATOR_OPTIONS) --top-module scan_shift_tb --Mdir $(1)/obj -o scan_shift_tb \
-  $(OWN_DIR)/cells.v $(SIM_MODELS) $(1)/wte.v tests/scan_shift_tb.sv > $(1)/verilator.log 2>&1 \
-  || { tail -20 $(1)/verilator.log; exit 1; }; \
+$(SIM_BUILD) $(VERILATOR_OPTIONS) --top-module scan_shift_tb --Mdir $(1)/obj -o scan_shift_tb \
+  $(OWN_DIR)/cells.v $(SIM_MODELS) $(1)/wte.v tests/scan_shift_tb.sv > $(1)/build.log 2>&1 \
+  || { tail -20 $(1)/build.log; exit 1; }; \
 $(1)/obj/scan_shift_tb +chains=$(1)/chains.txt +verilator+rand+reset+2 +verilator+seed+1 > $(1)/run.log 2>&1; \
   status=$$?; grep -E 'scan_shift: (chain [0-9]+,|PASS|FAIL)|Fatal' $(1)/run.log; exit $$status
 endef
@@ -135,7 +134,7 @@ scan-shift-cases: $(CHECK_LAYOUT_ODB) scripts/scan_chains.tcl $(OWN_DIR)/cells.v
     tests/cases/scan_shift/cut_chain.tcl
 	@mkdir -p $(SCAN_DIR)/cut_chain
 	@SCAN_DEF=$(CHECK_LAYOUT_DEF) SCAN_TABLE=$(SCAN_DIR)/cut_chain/chains.txt SCAN_NETLIST=$(SCAN_DIR)/cut_chain/wte.v \
-	  SCAN_CASE=tests/cases/scan_shift/cut_chain.tcl $(OPEN_CHECK) scripts/scan_chains.tcl > $(SCAN_DIR)/cut_chain/chains.log 2>&1 \
+	  SCAN_CASE=tests/cases/scan_shift/cut_chain.tcl $(LAYOUT_CHECK) scripts/scan_chains.tcl > $(SCAN_DIR)/cut_chain/chains.log 2>&1 \
 	  || { echo "case cut_chain: no netlist was written"; grep -v '^\[INFO' $(SCAN_DIR)/cut_chain/chains.log; exit 1; }
 	@if ( $(call scan_shift_run,$(SCAN_DIR)/cut_chain) ) > $(SCAN_DIR)/cut_chain/case.log 2>&1; then \
 	  echo "case cut_chain: the check passed a cut chain"; exit 1; fi
@@ -169,7 +168,7 @@ xprop-cases: $(XPROP_SOURCES) $(wildcard tests/cases/xprop/*.patch)
 define layout_check
 $(1): $$(CHECK_LAYOUT_ODB) scripts/$(2).tcl
 	@mkdir -p $$(OWN_DIR)
-	@CHECK_DEF=$$(CHECK_LAYOUT_DEF) $$(OPEN_CHECK) scripts/$(2).tcl > $$(OWN_DIR)/$(2).$$(CHECK_LAYOUT).log 2>&1; status=$$$$?; \
+	@CHECK_DEF=$$(CHECK_LAYOUT_DEF) $$(LAYOUT_CHECK) scripts/$(2).tcl > $$(OWN_DIR)/$(2).$$(CHECK_LAYOUT).log 2>&1; status=$$$$?; \
 	  grep -E '^[a-z]+: |^FAIL' $$(OWN_DIR)/$(2).$$(CHECK_LAYOUT).log; exit $$$$status
 
 $(1)-cases: $$(CHECK_LAYOUT_ODB) scripts/$(2).tcl
@@ -178,7 +177,7 @@ $(1)-cases: $$(CHECK_LAYOUT_ODB) scripts/$(2).tcl
 	  name=$$$$(basename $$$$case .tcl); \
 	  expected=$$$$(sed -n 's/^# expect: //p' $$$$case); \
 	  log=$$(OWN_DIR)/$(2).$$$$name.log; \
-	  if CHECK_DEF=$$(CHECK_LAYOUT_DEF) CHECK_CASE=$$$$case $$(OPEN_CHECK) scripts/$(2).tcl > $$$$log 2>&1; then \
+	  if CHECK_DEF=$$(CHECK_LAYOUT_DEF) CHECK_CASE=$$$$case $$(LAYOUT_CHECK) scripts/$(2).tcl > $$$$log 2>&1; then \
 	    echo "case $$$$name: the check passed a known fault"; exit 1; \
 	  fi; \
 	  if [ -z "$$$$expected" ] || ! grep -qE "^FAIL: .*$$$$expected" $$$$log; then \

@@ -1,5 +1,5 @@
 # layout stages
-# PNR is set by the tools include, and the picture and the checks use the open tools
+# PNR is set by the tools include, and the pictures use the open tools
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -87,27 +87,34 @@ route: $(PNR_DIR)/6_final.odb
 gds: $(PNR_DIR)/6_final.gds
 pictures: $(PNR_DIR)/4_place.png $(PNR_DIR)/5_cts.png $(PNR_DIR)/6_final.png
 
+# layout checks
 CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR)
+LAYOUT_CHECK = $(CHECK_ENV) $(PNR) -exit -no_init -threads 1
+TIMING_CHECK = $(PNR_ENV) PNR_THREADS=$(THREADS) $(PNR) -exit
+CHECK_LOG_DIR ?= $(PNR_DIR)/logs
 
 check-floorplan: $(PNR_DIR)/4_place.odb scripts/check_floorplan.tcl
-	$(CHECK_ENV) CHECK_STAGE=floorplan CHECK_DEF=$(PNR_DIR)/3_scan.def $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl \
-	  > $(PNR_DIR)/logs/check_floorplan.floorplan.log 2>&1 || (grep -v '^\[INFO' $(PNR_DIR)/logs/check_floorplan.floorplan.log; exit 1)
-	@grep '^ok\|^note\|^check_floorplan' $(PNR_DIR)/logs/check_floorplan.floorplan.log
-	$(CHECK_ENV) CHECK_STAGE=placed CHECK_DEF=$(PNR_DIR)/4_place.def $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl \
-	  > $(PNR_DIR)/logs/check_floorplan.placed.log 2>&1 || (grep -v '^\[INFO' $(PNR_DIR)/logs/check_floorplan.placed.log; exit 1)
-	@grep '^ok\|^note\|^check_floorplan' $(PNR_DIR)/logs/check_floorplan.placed.log
+	@mkdir -p $(CHECK_LOG_DIR)
+	CHECK_STAGE=floorplan CHECK_DEF=$(PNR_DIR)/3_scan.def $(LAYOUT_CHECK) scripts/check_floorplan.tcl \
+	  > $(CHECK_LOG_DIR)/check_floorplan.floorplan.log 2>&1 || (grep -v '^\[INFO' $(CHECK_LOG_DIR)/check_floorplan.floorplan.log; exit 1)
+	@grep '^ok\|^note\|^check_floorplan' $(CHECK_LOG_DIR)/check_floorplan.floorplan.log
+	CHECK_STAGE=placed CHECK_DEF=$(PNR_DIR)/4_place.def $(LAYOUT_CHECK) scripts/check_floorplan.tcl \
+	  > $(CHECK_LOG_DIR)/check_floorplan.placed.log 2>&1 || (grep -v '^\[INFO' $(CHECK_LOG_DIR)/check_floorplan.placed.log; exit 1)
+	@grep '^ok\|^note\|^check_floorplan' $(CHECK_LOG_DIR)/check_floorplan.placed.log
 
 check-clocks: $(PNR_DIR)/6_final.odb scripts/check_clocks.tcl
-	$(PNR_ENV) CHECK_ODB=$(PNR_DIR)/6_final.odb $(PNR) -exit scripts/check_clocks.tcl > $(PNR_DIR)/logs/check_clocks.log 2>&1 \
-	  || (grep '^FAIL\|^clock:\|rror' $(PNR_DIR)/logs/check_clocks.log; exit 1)
-	@grep '^clock:\|^check_clocks' $(PNR_DIR)/logs/check_clocks.log
+	@mkdir -p $(CHECK_LOG_DIR)
+	CHECK_ODB=$(PNR_DIR)/6_final.odb $(TIMING_CHECK) scripts/check_clocks.tcl > $(CHECK_LOG_DIR)/check_clocks.log 2>&1 \
+	  || (grep '^FAIL\|^clock:\|rror' $(CHECK_LOG_DIR)/check_clocks.log; exit 1)
+	@grep '^clock:\|^check_clocks' $(CHECK_LOG_DIR)/check_clocks.log
 
 check-clocks-cases: $(PNR_DIR)/5_cts.odb scripts/check_clocks.tcl
+	@mkdir -p $(CHECK_LOG_DIR)
 	@for case in tests/cases/check_clocks/*.tcl; do \
 	  name=$$(basename $$case .tcl); \
 	  expected=$$(sed -n 's/^# expect: //p' $$case); \
-	  log=$(PNR_DIR)/logs/check_clocks.$$name.log; \
-	  if $(PNR_ENV) CHECK_ODB=$(PNR_DIR)/5_cts.odb CHECK_CASE=$$case $(PNR) -exit scripts/check_clocks.tcl > $$log 2>&1; then \
+	  log=$(CHECK_LOG_DIR)/check_clocks.$$name.log; \
+	  if CHECK_ODB=$(PNR_DIR)/5_cts.odb CHECK_CASE=$$case $(TIMING_CHECK) scripts/check_clocks.tcl > $$log 2>&1; then \
 	    echo "case $$name: the check passed a known fault"; exit 1; \
 	  fi; \
 	  if ! grep -qE "^FAIL: .*$$expected" $$log; then \
@@ -117,16 +124,18 @@ check-clocks-cases: $(PNR_DIR)/5_cts.odb scripts/check_clocks.tcl
 	done
 
 hold-report: $(PNR_DIR)/6_final.odb scripts/hold_buffers.tcl
-	$(PNR_ENV) REPORT_ODB=$(PNR_DIR)/6_final.odb $(PNR) -exit scripts/hold_buffers.tcl > $(PNR_DIR)/logs/hold_buffers.log 2>&1 \
-	  || (grep '^FAIL\|^hold:\|rror' $(PNR_DIR)/logs/hold_buffers.log; exit 1)
-	@grep '^hold:' $(PNR_DIR)/logs/hold_buffers.log
+	@mkdir -p $(CHECK_LOG_DIR)
+	REPORT_ODB=$(PNR_DIR)/6_final.odb $(TIMING_CHECK) scripts/hold_buffers.tcl > $(CHECK_LOG_DIR)/hold_buffers.log 2>&1 \
+	  || (grep '^FAIL\|^hold:\|rror' $(CHECK_LOG_DIR)/hold_buffers.log; exit 1)
+	@grep '^hold:' $(CHECK_LOG_DIR)/hold_buffers.log
 
 hold-report-cases: $(PNR_DIR)/6_final.odb scripts/hold_buffers.tcl
+	@mkdir -p $(CHECK_LOG_DIR)
 	@for case in tests/cases/hold_buffers/*.tcl; do \
 	  name=$$(basename $$case .tcl); \
 	  expected=$$(sed -n 's/^# expect: //p' $$case); \
-	  log=$(PNR_DIR)/logs/hold_buffers.$$name.log; \
-	  if $(PNR_ENV) REPORT_ODB=$(PNR_DIR)/6_final.odb CHECK_CASE=$$case $(PNR) -exit scripts/hold_buffers.tcl > $$log 2>&1; then \
+	  log=$(CHECK_LOG_DIR)/hold_buffers.$$name.log; \
+	  if REPORT_ODB=$(PNR_DIR)/6_final.odb CHECK_CASE=$$case $(TIMING_CHECK) scripts/hold_buffers.tcl > $$log 2>&1; then \
 	    echo "case $$name: the check passed a known fault"; exit 1; \
 	  fi; \
 	  if ! grep -qE "^FAIL: .*$$expected" $$log; then \
@@ -145,12 +154,13 @@ gds-cases: flow/gds.py tests/cases/gds/unrouted.def
 
 # each known fault must fail the check with its own message
 check-floorplan-cases: $(PNR_DIR)/4_place.odb scripts/check_floorplan.tcl
+	@mkdir -p $(CHECK_LOG_DIR)
 	@for case in tests/cases/check_floorplan/*.tcl; do \
 	  name=$$(basename $$case .tcl); \
 	  expected=$$(sed -n 's/^# expect: //p' $$case); \
-	  log=$(PNR_DIR)/logs/check_floorplan.$$name.log; \
-	  if $(CHECK_ENV) CHECK_STAGE=placed CHECK_DEF=$(PNR_DIR)/4_place.def CHECK_CASE=$$case \
-	      $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl > $$log 2>&1; then \
+	  log=$(CHECK_LOG_DIR)/check_floorplan.$$name.log; \
+	  if CHECK_STAGE=placed CHECK_DEF=$(PNR_DIR)/4_place.def CHECK_CASE=$$case \
+	      $(LAYOUT_CHECK) scripts/check_floorplan.tcl > $$log 2>&1; then \
 	    echo "case $$name: the check passed a known fault"; exit 1; \
 	  fi; \
 	  if ! grep -qE "^FAIL: .*$$expected" $$log; then \

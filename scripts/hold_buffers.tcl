@@ -139,9 +139,9 @@ proc classify {inst} {
   set paths [find_timing_paths -through [get_pins [$inst getName]/A] -path_delay min -group_path_count 1]
   if {[llength $paths]} {
     set path [lindex $paths 0]
-    set start_clock [$path startpoint_clock]
-    set end_clock [$path endpoint_clock]
-    if {$start_clock ne "NULL" && $end_clock ne "NULL" && [get_name $start_clock] ne [get_name $end_clock]} {
+    set start_clock [get_property $path startpoint_clock]
+    set end_clock [get_property $path endpoint_clock]
+    if {$start_clock ni {"" NULL} && $end_clock ni {"" NULL} && [get_name $start_clock] ne [get_name $end_clock]} {
       return "cross-domain"
     }
   }
