@@ -144,3 +144,125 @@ IR drop
 The block is flat, so its static IR-drop limit of 2% per rail is its own.
 When it is placed under a chip grid, the chip's drop down to the M7 pins adds
 to it, and the chip's budget must leave room for both.
+
+Hand-off files
+--------------
+
+``make handoff`` writes the files below from the routed layout into
+``build/wte/handoff`` (``HANDOFF_DIR``). Every timing file is written in a
+layout session of its own with one corner loaded, because with several
+corners loaded a timing view takes the slow corner's clock-to-output at the
+fast one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents and use
+     - Made by
+   * - ``wte.odb``
+     - routed database, in the layout tool's own format
+     - ``make handoff``, run NNN
+   * - ``wte.def``
+     - routed layout as DEF, for tools that read the kit's LEF files
+     - ``make handoff``, run NNN
+   * - ``wte.gds``
+     - merged layout with the cells' GDS, for the chip's stream-out. The
+       two SRAM masters are empty cells, because the kit has no layout for
+       them.
+     - ``make handoff``, run NNN
+   * - ``wte.lef``
+     - abstract for placement and routing at the chip level, with the pins
+       and a blockage on every occupied layer
+     - ``make handoff``, run NNN
+   * - ``wte.v``
+     - routed netlist with the clock trees, scan chains and hold buffers
+     - ``make handoff``, run NNN
+   * - ``wte.ss.spef``, ``wte.tt.spef``, ``wte.ff.spef``
+     - parasitics of the routed layout at each corner
+     - ``make handoff``, run NNN
+   * - ``wte_func.ss.sdc`` and the like, for ``func`` and ``shift`` at
+       ``ss``, ``tt`` and ``ff``
+     - constraints of one mode at one corner, standing alone, for timing the
+       block from its netlist and SPEF
+     - ``make handoff``, run NNN
+   * - ``wte_func.ss.lib`` and the like, for ``func`` and ``shift`` at
+       ``ss``, ``tt`` and ``ff``
+     - timing view of one mode at one corner, cell ``wte`` in library
+       ``wte_func_ss`` and so on
+     - ``make handoff``, run NNN
+
+The kit has one set of extraction rules, so the three SPEF files carry the
+same values. They come from the layout tool's extraction, which is not the
+one that sign-off uses. Timed in the layout tool at ``ss``, they give 6.9 ps
+less setup slack and 1.9 ps more hold slack than the sign-off extraction
+(run NNN).
+
+Constraints
+~~~~~~~~~~~
+
+The project's own constraints count each port budget from the mean clock
+arrival at the registers, and they find that reference when they are read,
+through procedures of the sign-off command that exist on the build machine
+only. The hand-off constraints hold the result. Each input and output delay
+names the clock pin of the register whose arrival lies nearest the mean
+(``-reference_pin``), and every other constraint is written out as the timer
+holds it, port by port.
+The register differs from corner to corner, so there is one file for each
+mode and corner. Times are in ps and capacitances in fF, as in the kit's
+Liberty. The reasons for the exceptions stand in the project's constraints.
+
+``make handoff`` times the routed layout at each corner with the project's
+constraints and with the hand-off constraints, on the hand-off SPEF, and
+fails unless the setup and hold slack of every endpoint is the same. On other
+parasitics the nearest register can be another one. It then shares another
+part of the clock tree with each port register, so the common-path credit of
+a port path changes. With the sign-off extraction this moved single port
+paths by up to 7.5 ps and the worst slack by up to 1.0 ps (run NNN).
+
+In ``shift``, ``scan_en`` holds every clock gate open, and the reference
+register of a shift file can sit behind a gate, as it does at all three
+corners in run NNN. A timer that passes no clock edge
+through a gate whose enable is held at 1 (OpenSTA does so) leaves those
+registers without a clock, and the port budgets that refer to them are then
+lost. Such a timer must be set to pass the clock through open gates before
+it reads the shift constraints.
+
+Timing views
+~~~~~~~~~~~~
+
+The views are written from the hand-off constraints without the port
+drivers, because a view would otherwise count the driver into every arc. The
+``shift`` views also leave ``scan_en`` free, so that they carry its setup and
+hold against ``scan_clk``. ``scan_mode`` is a constant in both modes and has
+no arcs. Every port is registered next to its pin, so no port arc passes an
+SRAM macro, and the views do not rest on the macros' typical-only timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Arcs at the ports
+   * - ``func``
+     - setup and hold of every data input and raw reset against its own
+       clock, and clock-to-output of every output. ``scan_in`` and
+       ``scan_out`` are timed against the clock of their chain's domain.
+   * - ``shift``
+     - setup and hold of every input against ``scan_clk``, ``scan_en``
+       included, and clock-to-output of every output from ``scan_clk``
+
+A view holds no path exceptions. The raw resets therefore keep a hold check
+and a single-cycle setup check, where the constraints give them a 1.0 ns
+bound and no hold check, so the view is tighter than the block at those
+pins.
+
+Checks
+~~~~~~
+
+``make handoff`` ends with a check of the folder. It fails if a file is
+missing or empty, if a constraints file reads another file, the environment
+or a path of the build machine, or lacks its clocks or its register-based
+port budgets, and if a timing view does not read back with the arcs in the
+table above. ``make handoff-cases`` shows that the check fails on a missing
+view, on the project's own constraints and on a functional view in place of
+a shift view.
