@@ -24,6 +24,7 @@ include tools/tools.mk
 include flow/stages.mk
 include flow/handoff.mk
 include flow/picture.mk
+include tests/unit.mk
 
 # synthesis and equivalence
 .PHONY: synth lec lec-placed lec-fault
@@ -78,9 +79,19 @@ signoff: $(SYNTH_NETLIST) $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds
 	  $(MAKE) own-checks check-clocks hold-report handoff || status=1; \
 	  exit $$status
 
+# release: the sign-off command at the release bars, then every own check with its bad inputs and
+# the hand-off views
+.PHONY: release
+release: $(SYNTH_NETLIST) $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds
+	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_CORES); status=$$?; \
+	  $(MAKE) own-checks own-checks-cases check-floorplan check-floorplan-cases check-clocks check-clocks-cases \
+	    hold-report hold-report-cases csr-hold csr-hold-cases wrappers-fault lec-fault gds-cases floorplan-picture handoff handoff-cases \
+	    || status=1; \
+	  exit $$status
+
 # continuous integration
 .PHONY: ci
-ci: function wrappers synth place check-floorplan early lec-placed
+ci: function wrappers csr-hold csr-hold-cases synth place check-floorplan early lec-placed
 
 # own sign-off scripts
 # these cover the targets that the sign-off command does not measure, and CHECK_LAYOUT names the
