@@ -11,8 +11,11 @@ SDC_SHIFT ?= constraints/wte_shift.sdc
 PNR_DIR ?= build/wte/pnr
 PNR_HOOKS ?= tools/pnr_hooks.tcl
 
+# the layout repeats exactly only at the thread count it was built with
+PNR_THREADS ?= 6
+
 FLOW_COMMON := flow/settings.tcl flow/load.tcl $(PNR_HOOKS) $(SDC_FUNC)
-PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(SYNTH_NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) PNR_HOOKS=$(PNR_HOOKS) RESULTS_DIR=$(PNR_DIR)
+PNR_ENV = PNR_THREADS=$(PNR_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(SYNTH_NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) PNR_HOOKS=$(PNR_HOOKS) RESULTS_DIR=$(PNR_DIR)
 
 define run_stage
 	@mkdir -p $(PNR_DIR)/logs
