@@ -197,6 +197,31 @@ source, so a run repeats exactly in any simulator.
        ``bready`` and ``rready``, counter ``_LO`` and ``_HI`` while counting,
        and ``COUNTER_CLEAR``.
 
+Unit bench of the register block
+--------------------------------
+
+The top-level bench cannot show a counter past 2^32 counts, which would take
+about 4.3 s of simulated time, and it does not reach inside the block. The
+unit bench ``csr_hold_tb`` therefore drives the counter values of
+``wte_csr`` itself. It models the twelve SM counters and ``BEATS``, each
+counting every core cycle from a value just below the carry into bit 32, and
+reads them through the AXI4-Lite port.
+
+- Each counter alone, with the carry between its ``_LO`` and ``_HI`` read.
+- All thirteen ``_LO`` reads in one order, a wait until every counter has
+  carried, then the ``_HI`` reads in two other orders.
+- ``BEATS``, ``SM1_PACKETS`` and ``SM2_DROPS`` read interleaved across their
+  carries.
+
+``_LO`` must match the counter at some cycle between request and response,
+and ``_HI`` must equal bits 47:32 of that counter at its own last ``_LO``
+read. Every counter has different upper bits in every round, so a holding
+register loaded from another counter cannot match by chance. The bench also
+fails when its stimulus did not place the carries as each step needs.
+``make csr-hold`` runs it, and ``make csr-hold-cases`` runs it on three
+known faults of the block, one of them the holding-register select that the
+mutant draw leaves alive in the top-level bench.
+
 Readings of the specification
 -----------------------------
 
