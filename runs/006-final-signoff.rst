@@ -107,8 +107,12 @@ Other figures: static IR drop 1.204% on VDD (8.43 mV) and 1.191% on VSS
 at TT from the workload 91.0 mW, of which 66.9 mW in the macros (an estimate,
 from their typical views and stated powers); SLVT share 1.49% (881 of 58,946
 cells); utilization 57.5% routed, 53.8% at the frozen outline before the
-tree and repair; all sixteen chains shift with their lengths (280 to 797
-flops); no control output is unknown after reset in the four-state run.
+tree and repair; no control output is unknown after reset in the four-state
+run. The scan-shift figure first given here (all sixteen chains shift, 280
+to 797 flops) was wrong: the chain table and netlist that the shift check
+read had been written from an earlier build of the layout (11,911 scan
+flops) and were not rewritten for the final one. Run 007 repeats the check
+on the final layout, which has 11,931 scan flops in chains of 280 to 798.
 
 Mutants. The first draw left six survivors. Tests were added for each, and
 four are now caught: a short shift of the stream on ``scan_clk`` (a clock mux
