@@ -65,6 +65,8 @@ $(PNR_DIR)/6_final.odb: $(PNR_DIR)/5_cts.odb $(PNR_DIR)/stamps/route.sha
 	$(call run_stage,flow/route.tcl)
 	@grep '^route:' $(PNR_DIR)/logs/6_final.odb.log
 
+$(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v: $(PNR_DIR)/6_final.odb
+
 $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.odb flow/gds.py
 	PLATFORM_DIR=$(PLATFORM_DIR) GDS_DEF=$(PNR_DIR)/6_final.def GDS_OUT=$@ \
 	  klayout -zz -r flow/gds.py > $(PNR_DIR)/logs/6_final.gds.log 2>&1 || (tail -30 $(PNR_DIR)/logs/6_final.gds.log; exit 1)
