@@ -345,10 +345,12 @@ unsynced warps and leaves ``synced`` as it is. It issues a read only when the
 SM's queue has room for that packet and for every walk packet still in the
 pipeline, so a flush never drops a packet. When every lane's walk is done and
 the queues, nodes and root are empty, the root pads and writes the last beat
-and ``STATUS.FLUSH_DONE`` is set. With atoms pending in most warps, a flush takes about 115 core cycles at a
-queue depth of 4 (about 70 at a depth of 8) when the stream is not stalled,
-because the walk waits for queue entries. A capture start written during a walk takes effect
-when the walk ends.
+and ``STATUS.FLUSH_DONE`` is set. With atoms pending in most warps, a flush
+takes about 115 core cycles at a queue depth of 4 (about 70 at a depth of 8)
+when the stream is not stalled, because the walk waits for queue entries. A
+capture start written during a walk takes effect one or two core cycles after
+the last lane's walk ends. Which of the two is free, and every walk packet of
+an SM is queued ahead of that SM's first event packet of the new capture.
 
 Clocks and modes
 ----------------
