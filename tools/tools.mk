@@ -57,6 +57,9 @@ rm -rf $(LEC_DIR) && mkdir -p $(LEC_DIR)/in \
 endef
 comma := ,
 
+# true only when the last equivalence run found a difference, not when it ran out of time
+lec_found_difference = grep -q 'Verdict: NOT-EQUIVALENT' $(LEC_DIR)/eqcheck.out
+
 # wrapper and model test, four-state
 WRAPPER_DIR ?= build/wte/wrappers
 
