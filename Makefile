@@ -44,7 +44,8 @@ lec-fault: $(SYNTH_NETLIST)
 	sed -f tests/cases/lec_swapped_gate.sed $(SYNTH_NETLIST) > build/wte/lec-fault/wte.synth.v
 	cmp -s $(SYNTH_NETLIST) build/wte/lec-fault/wte.synth.v && { echo "lec-fault: the netlist was not changed"; exit 1; } || true
 	@if ( $(call run_lec,build/wte/lec-fault/wte.synth.v,0) ); then echo "lec-fault: the changed netlist passed"; exit 1; \
-	else echo "lec-fault: the changed netlist failed, as it must"; fi
+	elif $(lec_found_difference); then echo "lec-fault: the changed netlist failed, as it must"; \
+	else echo "lec-fault: the check ended without finding the difference"; exit 1; fi
 
 # wrappers and macro models
 .PHONY: wrappers wrappers-verilator
