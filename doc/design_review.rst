@@ -214,3 +214,30 @@ worked through the same way.
        ``SYNC_INTERVAL`` + 6 beats.
      - ``stalls``: ``SYNC_INTERVAL`` of 16
 
+   * - I6
+     - The scan-shift check passed on a chain table and netlist written from
+       an earlier build of the layout, so its chain lengths were not the
+       final layout's.
+     - minor
+     - The check was repeated on the final layout, and the release build
+       makes every file it reads from an empty folder.
+     - ``make scan-shift``, runs 007 and 009
+   * - I7
+     - The routed DEF had no make rule, so ``make signoff`` and
+       ``make release`` stopped at once in a new checkout.
+     - serious
+     - The DEF and netlist are made with the routed database.
+     - ``make release`` from a clean checkout, run 009
+   * - I8
+     - In shift mode the hand-off constraints refer to registers behind
+       clock gates that ``scan_en`` holds open, which OpenSTA does not clock,
+       so it drops those port budgets with only a warning.
+     - minor
+     - Stated in the integration notes, with the setting a chip timer needs.
+     - run 008
+   * - I9
+     - The equivalence fault check counted a run that ended undecided as a
+       caught fault.
+     - minor
+     - It passes only on a found difference.
+     - ``make lec-fault``

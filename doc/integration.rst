@@ -162,41 +162,41 @@ fast one.
      - Made by
    * - ``wte.odb``
      - routed database, in the layout tool's own format
-     - ``make handoff``, run NNN
+     - ``make handoff``, run 009 (release 1.0)
    * - ``wte.def``
      - routed layout as DEF, for tools that read the kit's LEF files
-     - ``make handoff``, run NNN
+     - ``make handoff``, run 009 (release 1.0)
    * - ``wte.gds``
      - merged layout with the cells' GDS, for the chip's stream-out. The
        two SRAM masters are empty cells, because the kit has no layout for
        them.
-     - ``make handoff``, run NNN
+     - ``make handoff``, run 009 (release 1.0)
    * - ``wte.lef``
      - abstract for placement and routing at the chip level, with the pins
        and a blockage on every occupied layer
-     - ``make handoff``, run NNN
+     - ``make handoff``, run 009 (release 1.0)
    * - ``wte.v``
      - routed netlist with the clock trees, scan chains and hold buffers
-     - ``make handoff``, run NNN
+     - ``make handoff``, run 009 (release 1.0)
    * - ``wte.ss.spef``, ``wte.tt.spef``, ``wte.ff.spef``
      - parasitics of the routed layout at each corner
-     - ``make handoff``, run NNN
+     - ``make handoff``, run 009 (release 1.0)
    * - ``wte_func.ss.sdc`` and the like, for ``func`` and ``shift`` at
        ``ss``, ``tt`` and ``ff``
      - constraints of one mode at one corner, standing alone, for timing the
        block from its netlist and SPEF
-     - ``make handoff``, run NNN
+     - ``make handoff``, run 009 (release 1.0)
    * - ``wte_func.ss.lib`` and the like, for ``func`` and ``shift`` at
        ``ss``, ``tt`` and ``ff``
      - timing view of one mode at one corner, cell ``wte`` in library
        ``wte_func_ss`` and so on
-     - ``make handoff``, run NNN
+     - ``make handoff``, run 009 (release 1.0)
 
 The kit has one set of extraction rules, so the three SPEF files carry the
 same values. They come from the layout tool's extraction, which is not the
 one that sign-off uses. Timed in the layout tool at ``ss``, they give 6.9 ps
 less setup slack and 1.9 ps more hold slack than the sign-off extraction
-(run NNN).
+(run 008).
 
 Constraints
 ~~~~~~~~~~~
@@ -218,11 +218,11 @@ fails unless the setup and hold slack of every endpoint is the same. On other
 parasitics the nearest register can be another one. It then shares another
 part of the clock tree with each port register, so the common-path credit of
 a port path changes. With the sign-off extraction this moved single port
-paths by up to 7.5 ps and the worst slack by up to 1.0 ps (run NNN).
+paths by up to 7.5 ps and the worst slack by up to 1.0 ps (run 008).
 
 In ``shift``, ``scan_en`` holds every clock gate open, and the reference
 register of a shift file can sit behind a gate, as it does at all three
-corners in run NNN. A timer that passes no clock edge
+corners in runs 008 and 009. A timer that passes no clock edge
 through a gate whose enable is held at 1 (OpenSTA does so) leaves those
 registers without a clock, and the port budgets that refer to them are then
 lost. Such a timer must be set to pass the clock through open gates before
