@@ -74,6 +74,35 @@ give the cause and fix of each run that decided something.
      - 0 judged
      - 8,916
 
+   * - 7, release bars
+     - 68139fe (release), 8a8cba7 (record); layout 95c6f28
+     - full sign-off with ``--release`` and with ``--record``, PASS
+     - +52.7
+     - 0
+     - +6.5 (shift, FF)
+     - 0
+     - 0 judged (46 windows a run, nine seeds, 165 windows)
+     - 8,916
+   * - 8, hand-off
+     - a48b1c5; layout 95c6f28
+     - hand-off views of both modes, timed against the project's constraints
+     - +45.6 (hand-off SPEF, equal for both constraint sets)
+     - 0
+     - +8.6 (FF, hand-off SPEF)
+     -
+     -
+     - 8,916
+   * - 9, release 1.0
+     - 391374e, clean checkout
+     - ``make release``: RTL to GDS, sign-off ``--release`` PASS, own checks,
+       hand-off
+     - +52.7
+     - 0
+     - +6.5 (shift, FF)
+     - 0
+     - 0 judged
+     - 8,916
+
 Records
 -------
 
@@ -86,3 +115,6 @@ Records
    004-first-route
    005-first-signoff
    006-final-signoff
+   007-release-bars
+   008-handoff-views
+   009-release-1.0
