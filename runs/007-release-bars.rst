@@ -70,14 +70,15 @@ with ``record`` not applicable as it writes the figures): ::
      - +4705.5
      - +6.5
 
-What the release run judged beyond the ordinary one: nothing could be left
-open in a pending list (there is none); the figures were compared with
-``runs/signoff.csv`` (21 items, all within 2%) instead of written; the goals
-included the die area (21,167 um2 against 21,160 to 21,170); and the mutant
-draw was judged at the release bars of 85% overall and 70% in control logic
-(96.7% and 95.0% reached). The bench runs had no extra bench to leave out.
-The DRC deck ran on the same sample as an ordinary run, 46 of the die's 228
-windows of 10 um, drawn from the default seed.
+The two runs judged the same items with the same bars, including the die
+area goal (21,167 um2 against 21,160 to 21,170) and the mutant bars of 85%
+overall and 70% in control logic (96.7% and 95.0% reached). The release run
+differed in two ways. Nothing could be left open in a pending list (the
+project has none), and the figures were compared with ``runs/signoff.csv``
+(21 items, all within 2%) where the record run wrote them. No extra bench is
+listed, so none was left out. The DRC deck ran on the same kind of sample in
+both, 46 of the die's 228 windows of about 10 um, drawn from the default
+seed.
 
 More DRC windows
 ----------------
