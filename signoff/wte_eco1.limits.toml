@@ -1,0 +1,1 @@
+include = "signoff/wte.limits.toml"
