@@ -20,10 +20,20 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# release 1.1, a functional ECO on the routed 1.0 layout
+ECO_NAME := wte_eco1
+ECO_DIR := build/eco1
+ECO_SRC := $(ECO_DIR)/src
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/wte.synth.v
+ECO_PNR_DIR := $(ECO_DIR)/pnr
+ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+
 include tools/tools.mk
 include flow/stages.mk
 include flow/handoff.mk
 include flow/picture.mk
+include flow/eco.mk
 include tests/unit.mk
 
 # synthesis and equivalence

@@ -211,6 +211,13 @@ Registers
      - 0
      - ``LINK_UP``: the FIFO handshake is complete and the trace side is out
        of reset
+   * -
+     -
+     - 7:4
+     - RO
+     - 0
+     - ``DROPPED``, added in release 1.1: bit 4+n reads 1 while
+       ``SMn_DROPS`` is not zero
    * - 0x00C
      - ``SM_ENABLE``
      - 3:0
@@ -297,6 +304,12 @@ counter into a holding register, and reading its ``_HI`` word returns that
 register, so a read of ``_LO`` and then ``_HI`` gives one consistent value of a
 running counter.
 
+``DROPPED`` is the OR of the 48 bits of each SM's drop counter and holds no
+state of its own. It clears exactly as the counter does, by a core reset or by
+``COUNTER_CLEAR``, and a cfg or trace reset alone leaves it. A counter that
+wraps to exactly zero after 2^48 drops reads 0 in ``DROPPED``. In release 1.0
+bits 7:4 of ``STATUS`` read 0.
+
 Requests that meet
 ------------------
 
@@ -332,3 +345,21 @@ Requests that meet
      - the walk runs, sends nothing, and ``FLUSH_DONE`` is set
    * - a write or read to an unmapped address
      - DECERR, nothing changes, read data 0
+   * - a ``STATUS`` read in the cycle of a drop
+     - ``DROPPED`` gives the drop counter as it stands at the clock edge that
+       loads the read data, as a ``_LO`` read does. A drop counted at that
+       edge shows from the next read.
+   * - a ``STATUS`` read and ``COUNTER_CLEAR``
+     - a read whose address is taken at or before the edge that raises
+       ``BVALID`` for the clear returns the flags from before the clear. A
+       read whose address is taken after that edge returns the cleared flags,
+       0 for every SM with no drop since.
+   * - a ``STATUS`` read in the first cycle after a core reset ends
+     - ``DROPPED`` reads 0, because the reset has cleared every counter
+   * - a ``STATUS`` read in the first cycle after a cfg reset ends
+     - no read is taken in that cycle, because ``ARREADY`` is low. The first
+       read returns ``DROPPED`` of the counters, which the cfg reset has not
+       cleared.
+   * - a ``STATUS`` read in the first cycle after a trace reset ends
+     - the trace reset neither sets nor clears ``DROPPED``. Packets dropped
+       while it lasted count, and show as any drop does.

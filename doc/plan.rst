@@ -279,6 +279,14 @@ packet. A dropped full packet leaves its warp unsynced. A warp that sends in
 every cycle therefore loses at most the packets in flight behind the first
 drop and then resyncs with one full packet.
 
+Release 1.1 adds ``STATUS.DROPPED``. Bit 4+n is the OR of the 48 bits of
+``SMn_DROPS``, so debug software learns in one read whether any SM has lost
+packets since the counters were last cleared, where it read eight words
+before. The flag holds no state. It clears exactly as the counter does, by a
+core reset or ``COUNTER_CLEAR``, and a cfg reset alone leaves it. A counter
+that wraps to exactly zero after 2^48 drops reads 0 in the flag. The read is a
+core to cfg path of the same kind as a counter read.
+
 While the dropped count is not zero, an overflow marker is waiting. It is
 written as soon as at least two entries are free, together with the packet
 that arrives in that cycle (the marker first) or alone. It is never written
