@@ -25,11 +25,23 @@ $(ECO_SRC)/design.json: $(ECO_SRC)/inputs.sha
 eco-source: $(ECO_SRC)/design.json
 eco-synth: $(ECO_SYNTH_NETLIST)
 
+# the patched copy's bench with the sign-off command's design and bench checks
+.PHONY: eco-bench
+eco-bench: $(ECO_SRC)/design.json
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff-eco-bench
+
 # layout patch on the routed 1.0 database
+# The patch applies to the released layout alone, so the start is checked first against the
+# routed DEF of release 1.0 (run 009).
+.PHONY: eco-base
+eco-base: $(PNR_DIR)/6_final.def
+	sha256sum --check --strict eco/base.sha256
+
 $(ECO_PNR_DIR)/stamps/eco.sha: flow/eco1.tcl $(FLOW_COMMON) $(SDC_SHIFT)
 	$(content_stamp)
 
-$(ECO_PNR_DIR)/6_final.odb: $(PNR_DIR)/6_final.odb $(ECO_PNR_DIR)/stamps/eco.sha
+$(ECO_PNR_DIR)/6_final.odb: $(PNR_DIR)/6_final.odb $(ECO_PNR_DIR)/stamps/eco.sha eco/base.sha256
+	sha256sum --check --strict eco/base.sha256
 	@mkdir -p $(ECO_PNR_DIR)/logs
 	$(PNR_ENV) RESULTS_DIR=$(ECO_PNR_DIR) ECO_START=$(PNR_DIR)/6_final.odb \
 	  $(PNR) -exit flow/eco1.tcl > $(ECO_PNR_DIR)/logs/6_final.odb.log 2>&1 \
@@ -45,3 +57,39 @@ $(ECO_PNR_DIR)/6_final.gds: $(ECO_PNR_DIR)/6_final.odb flow/gds.py
 
 eco: $(ECO_PNR_DIR)/6_final.odb
 eco-gds: $(ECO_PNR_DIR)/6_final.gds
+
+# own checks on the ECO's database, in a folder of their own beside 1.0's
+ECO_OWN_DIR := $(ECO_DIR)/own
+ECO_CHECKS = $(MAKE) --no-print-directory CHECK_DIR=$(ECO_PNR_DIR) OWN_DIR=$(ECO_OWN_DIR) XPROP_RTL="$(ECO_RTL_FILES)"
+
+.PHONY: eco-own-checks eco-check-floorplan
+eco-own-checks: $(ECO_PNR_DIR)/6_final.def $(ECO_SRC)/design.json
+	$(ECO_CHECKS) own-checks check-clocks hold-report eco-check-floorplan
+
+# the floorplan check of placed cells, on the routed layouts of 1.0 and of the ECO
+# The check was written for the placed stage, and on 1.0's routed layout it reports one scan_en
+# net over its fanout bound after repair. The ECO must give exactly 1.0's lines, but for the count
+# of placed cells, which the new gates and fillers change.
+eco-check-floorplan: $(ECO_PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.odb scripts/check_floorplan.tcl
+	@mkdir -p $(ECO_OWN_DIR)
+	@for layout in $(PNR_DIR) $(ECO_PNR_DIR); do \
+	  name=$$(echo $$layout | tr / _); \
+	  CHECK_STAGE=placed CHECK_DEF=$$layout/6_final.def $(LAYOUT_CHECK) scripts/check_floorplan.tcl \
+	    > $(ECO_OWN_DIR)/check_floorplan.$$name.log 2>&1; \
+	  grep '^ok\|^note\|^FAIL\|^check_floorplan' $(ECO_OWN_DIR)/check_floorplan.$$name.log \
+	    | sed 's/^ok: [0-9]* placed cells/ok: all placed cells/' > $(ECO_OWN_DIR)/check_floorplan.$$name.lines; \
+	  grep -q '^check_floorplan' $(ECO_OWN_DIR)/check_floorplan.$$name.lines \
+	    || { echo "FAIL: the floorplan check did not finish on $$layout"; exit 1; }; \
+	done; \
+	cat $(ECO_OWN_DIR)/check_floorplan.$$(echo $(ECO_PNR_DIR) | tr / _).lines; \
+	if cmp -s $(ECO_OWN_DIR)/check_floorplan.$$(echo $(PNR_DIR) | tr / _).lines $(ECO_OWN_DIR)/check_floorplan.$$(echo $(ECO_PNR_DIR) | tr / _).lines; then \
+	  echo "eco-check-floorplan: the ECO layout gives exactly the lines of 1.0"; \
+	else \
+	  echo "FAIL: the ECO layout's floorplan check differs from 1.0's"; \
+	  diff $(ECO_OWN_DIR)/check_floorplan.$$(echo $(PNR_DIR) | tr / _).lines $(ECO_OWN_DIR)/check_floorplan.$$(echo $(ECO_PNR_DIR) | tr / _).lines; exit 1; \
+	fi
+
+# hand-off of release 1.1, the ECO's database with every view of 1.0
+.PHONY: eco-handoff
+eco-handoff: $(ECO_PNR_DIR)/6_final.gds
+	$(MAKE) --no-print-directory HANDOFF_SOURCE=$(ECO_PNR_DIR) HANDOFF_DIR=$(ECO_DIR)/handoff handoff handoff-cases

@@ -93,10 +93,12 @@ gds: $(PNR_DIR)/6_final.gds
 pictures: $(PNR_DIR)/4_place.png $(PNR_DIR)/5_cts.png $(PNR_DIR)/6_final.png
 
 # layout checks
+# CHECK_DIR names the layout that the checks of the routed database read, 1.0's unless given
+CHECK_DIR ?= $(PNR_DIR)
 CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR)
 LAYOUT_CHECK = $(CHECK_ENV) $(PNR) -exit -no_init -threads 1
 TIMING_CHECK = $(PNR_ENV) PNR_THREADS=$(THREADS) $(PNR) -exit
-CHECK_LOG_DIR ?= $(PNR_DIR)/logs
+CHECK_LOG_DIR ?= $(CHECK_DIR)/logs
 
 check-floorplan: $(PNR_DIR)/4_place.odb scripts/check_floorplan.tcl
 	@mkdir -p $(CHECK_LOG_DIR)
@@ -107,9 +109,9 @@ check-floorplan: $(PNR_DIR)/4_place.odb scripts/check_floorplan.tcl
 	  > $(CHECK_LOG_DIR)/check_floorplan.placed.log 2>&1 || (grep -v '^\[INFO' $(CHECK_LOG_DIR)/check_floorplan.placed.log; exit 1)
 	@grep '^ok\|^note\|^check_floorplan' $(CHECK_LOG_DIR)/check_floorplan.placed.log
 
-check-clocks: $(PNR_DIR)/6_final.odb scripts/check_clocks.tcl
+check-clocks: $(CHECK_DIR)/6_final.odb scripts/check_clocks.tcl
 	@mkdir -p $(CHECK_LOG_DIR)
-	CHECK_ODB=$(PNR_DIR)/6_final.odb $(TIMING_CHECK) scripts/check_clocks.tcl > $(CHECK_LOG_DIR)/check_clocks.log 2>&1 \
+	CHECK_ODB=$(CHECK_DIR)/6_final.odb $(TIMING_CHECK) scripts/check_clocks.tcl > $(CHECK_LOG_DIR)/check_clocks.log 2>&1 \
 	  || (grep '^FAIL\|^clock:\|rror' $(CHECK_LOG_DIR)/check_clocks.log; exit 1)
 	@grep '^clock:\|^check_clocks' $(CHECK_LOG_DIR)/check_clocks.log
 
@@ -128,9 +130,9 @@ check-clocks-cases: $(PNR_DIR)/5_cts.odb scripts/check_clocks.tcl
 	  echo "case $$name: failed as expected"; \
 	done
 
-hold-report: $(PNR_DIR)/6_final.odb scripts/hold_buffers.tcl
+hold-report: $(CHECK_DIR)/6_final.odb scripts/hold_buffers.tcl
 	@mkdir -p $(CHECK_LOG_DIR)
-	REPORT_ODB=$(PNR_DIR)/6_final.odb $(TIMING_CHECK) scripts/hold_buffers.tcl > $(CHECK_LOG_DIR)/hold_buffers.log 2>&1 \
+	REPORT_ODB=$(CHECK_DIR)/6_final.odb $(TIMING_CHECK) scripts/hold_buffers.tcl > $(CHECK_LOG_DIR)/hold_buffers.log 2>&1 \
 	  || (grep '^FAIL\|^hold:\|rror' $(CHECK_LOG_DIR)/hold_buffers.log; exit 1)
 	@grep '^hold:' $(CHECK_LOG_DIR)/hold_buffers.log
 
