@@ -84,32 +84,46 @@ early: $(PNR_DIR)/4_place.def
 early-synth: $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) -j $(SIGNOFF_CORES) --out build/signoff-early-synth
 
+# both configurations side by side, release 1.0 and its ECO, each in its own folder
+# $(call signoff_both,OPTIONS)
+define signoff_both
+mkdir -p build/logs; \
+signoff run $(SIGNOFF_CONFIG) $(1) -j $(SIGNOFF_CORES) > build/logs/signoff.wte.log 2>&1 & base=$$!; \
+signoff run $(ECO_SIGNOFF_CONFIG) $(1) -j $(SIGNOFF_CORES) > build/logs/signoff.$(ECO_NAME).log 2>&1 & eco=$$!; \
+wait $$base; base_status=$$?; wait $$eco; eco_status=$$?; \
+cat build/logs/signoff.wte.log build/logs/signoff.$(ECO_NAME).log; \
+[ $$base_status -eq 0 ] && [ $$eco_status -eq 0 ]
+endef
+SIGNOFF_INPUTS = $(SYNTH_NETLIST) $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds \
+  $(ECO_SRC)/design.json $(ECO_SYNTH_NETLIST) $(ECO_PNR_DIR)/6_final.def $(ECO_PNR_DIR)/6_final.gds
+
 # the sign-off command first, then the project's own checks, which it does not make
-signoff: $(SYNTH_NETLIST) $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES); status=$$?; \
-	  $(MAKE) own-checks check-clocks hold-report handoff || status=1; \
+signoff: $(SIGNOFF_INPUTS)
+	$(call signoff_both,); status=$$?; \
+	  $(MAKE) own-checks check-clocks hold-report handoff eco-base eco-own-checks eco-handoff || status=1; \
 	  exit $$status
 
 # release: the sign-off command at the release bars, then every own check with its bad inputs and
-# the hand-off views
+# the hand-off views, for 1.0 and for the ECO
 .PHONY: release
-release: $(SYNTH_NETLIST) $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_CORES); status=$$?; \
+release: $(SIGNOFF_INPUTS)
+	$(call signoff_both,--release); status=$$?; \
 	  $(MAKE) own-checks own-checks-cases check-floorplan check-floorplan-cases check-clocks check-clocks-cases \
 	    hold-report hold-report-cases csr-hold csr-hold-cases wrappers-fault lec-fault gds-cases floorplan-picture handoff handoff-cases \
+	    eco-base eco-own-checks eco-handoff \
 	    || status=1; \
 	  exit $$status
 
 # continuous integration
 .PHONY: ci
-ci: function wrappers csr-hold csr-hold-cases synth place check-floorplan early lec-placed
+ci: function eco-bench wrappers csr-hold csr-hold-cases synth place check-floorplan early lec-placed
 
 # own sign-off scripts
 # these cover the targets that the sign-off command does not measure, and CHECK_LAYOUT names the
 # layout stage they read, the routed one unless given (CHECK_LAYOUT=4_place before routing).
 CHECK_LAYOUT ?= 6_final
-CHECK_LAYOUT_ODB = $(PNR_DIR)/$(CHECK_LAYOUT).odb
-CHECK_LAYOUT_DEF = $(PNR_DIR)/$(CHECK_LAYOUT).def
+CHECK_LAYOUT_ODB = $(CHECK_DIR)/$(CHECK_LAYOUT).odb
+CHECK_LAYOUT_DEF = $(CHECK_DIR)/$(CHECK_LAYOUT).def
 OWN_DIR := build/wte/own
 SIM_CELL_LIBS := $(foreach lib,$(KIT_LIBS),$(if $(findstring _RVT_,$(lib))$(findstring fakeregfile,$(lib)),,$(lib)))
 SIM_MODELS := models/ICGx1_ASAP7_75t_L.v models/fakeregfile_64x64.v models/fakeregfile_128x64.v
@@ -165,7 +179,8 @@ scan-shift-cases: $(CHECK_LAYOUT_ODB) scripts/scan_chains.tcl $(OWN_DIR)/cells.v
 	  || { echo "case cut_chain: the check failed, but not on chain 5"; tail -5 $(SCAN_DIR)/cut_chain/case.log; exit 1; }
 
 # four-state simulation of the RTL from unknown flops and memories
-XPROP_SOURCES = $(RTL_FILES) $(wildcard models/*.v) tests/xprop_tb.sv
+XPROP_RTL ?= $(RTL_FILES)
+XPROP_SOURCES = $(XPROP_RTL) $(wildcard models/*.v) tests/xprop_tb.sv
 
 xprop: $(XPROP_SOURCES)
 	@mkdir -p $(OWN_DIR)
