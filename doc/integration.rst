@@ -148,11 +148,13 @@ to it, and the chip's budget must leave room for both.
 Hand-off files
 --------------
 
-``make handoff`` writes the files below from the routed layout into
-``build/wte/handoff`` (``HANDOFF_DIR``). Every timing file is written in a
-layout session of its own with one corner loaded, because with several
-corners loaded a timing view takes the slow corner's clock-to-output at the
-fast one.
+``make handoff`` writes the files below from a routed layout into a folder of
+their own. ``HANDOFF_SOURCE`` names the layout and ``HANDOFF_DIR`` the folder,
+by default the routed 1.0 layout and ``build/wte/handoff``. Release 1.1 is
+handed off from the ECO layout by ``make eco-handoff``, which sets them to
+``build/eco1/pnr`` and ``build/eco1/handoff``. Every timing file is written in
+a session of its own with one corner loaded, because with several corners
+loaded a timing view takes the slow corner's clock-to-output at the fast one.
 
 .. list-table::
    :header-rows: 1
@@ -162,35 +164,41 @@ fast one.
      - Made by
    * - ``wte.odb``
      - routed database, in the layout tool's own format
-     - ``make handoff``, run 009 (release 1.0)
+     - run 009 (release 1.0), release 1.1 hand-off
    * - ``wte.def``
      - routed layout as DEF, for tools that read the kit's LEF files
-     - ``make handoff``, run 009 (release 1.0)
+     - run 009 (release 1.0), release 1.1 hand-off
    * - ``wte.gds``
      - merged layout with the cells' GDS, for the chip's stream-out. The
        two SRAM masters are empty cells, because the kit has no layout for
        them.
-     - ``make handoff``, run 009 (release 1.0)
+     - run 009 (release 1.0), release 1.1 hand-off
    * - ``wte.lef``
      - abstract for placement and routing at the chip level, with the pins
        and a blockage on every occupied layer
-     - ``make handoff``, run 009 (release 1.0)
+     - run 009 (release 1.0), release 1.1 hand-off
    * - ``wte.v``
      - routed netlist with the clock trees, scan chains and hold buffers
-     - ``make handoff``, run 009 (release 1.0)
+     - run 009 (release 1.0), release 1.1 hand-off
    * - ``wte.ss.spef``, ``wte.tt.spef``, ``wte.ff.spef``
      - parasitics of the routed layout at each corner
-     - ``make handoff``, run 009 (release 1.0)
+     - run 009 (release 1.0), release 1.1 hand-off
    * - ``wte_func.ss.sdc`` and the like, for ``func`` and ``shift`` at
        ``ss``, ``tt`` and ``ff``
      - constraints of one mode at one corner, standing alone, for timing the
-       block from its netlist and SPEF
-     - ``make handoff``, run 009 (release 1.0)
+       block from its netlist or DEF and its SPEF
+     - release 1.1 hand-off
    * - ``wte_func.ss.lib`` and the like, for ``func`` and ``shift`` at
        ``ss``, ``tt`` and ``ff``
      - timing view of one mode at one corner, cell ``wte`` in library
        ``wte_func_ss`` and so on
-     - ``make handoff``, run 009 (release 1.0)
+     - release 1.1 hand-off
+
+The constraints and timing views of run 009 came from earlier rules. Their
+port budgets were resolved by the layout tool's timer, the shift files held
+``scan_en`` at its port, and the functional views kept arcs at the raw
+resets. Release 1.1's files are made by the rules described below, and
+``make handoff`` makes release 1.0's the same way.
 
 The kit has one set of extraction rules, so the three SPEF files carry the
 same values. They come from the layout tool's extraction, which is not the
@@ -207,26 +215,91 @@ through procedures of the sign-off command that exist on the build machine
 only. The hand-off constraints hold the result. Each input and output delay
 names the clock pin of the register whose arrival lies nearest the mean
 (``-reference_pin``), and every other constraint is written out as the timer
-holds it, port by port.
-The register differs from corner to corner, so there is one file for each
-mode and corner. Times are in ps and capacitances in fF, as in the kit's
-Liberty. The reasons for the exceptions stand in the project's constraints.
+holds it, port by port. The register differs from corner to corner, so there
+is one file for each mode and corner. Times are in ps and capacitances in
+fF, as in the kit's Liberty. The reasons for the exceptions stand in the
+project's constraints.
 
-``make handoff`` times the routed layout at each corner with the project's
-constraints and with the hand-off constraints, on the hand-off SPEF, and
-fails unless the setup and hold slack of every endpoint is the same. On other
-parasitics the nearest register can be another one. It then shares another
-part of the clock tree with each port register, so the common-path credit of
-a port path changes. With the sign-off extraction this moved single port
-paths by up to 7.5 ps and the worst slack by up to 1.0 ps (run 008).
+The result is taken from OpenSTA, the timer that sign-off uses, on the
+hand-off DEF and SPEF. Many registers lie within a fraction of a picosecond
+of the mean, and the layout tool's timer picks other ones, so files resolved
+there are timed differently by OpenSTA (see the figures below). OpenSTA
+reads the project's constraints as sign-off does, on copies of the kit's
+sequential libraries in which the clock gates' clock arcs carry no
+condition. Read that way by hand on the sign-off command's own ``ss``
+parasitics of the 1.0 layout, the shift constraints picked the same
+reference register as sign-off and gave its figures to the last digit
+(4,519.817 ps setup, 26.182 ps hold).
 
-In ``shift``, ``scan_en`` holds every clock gate open, and the reference
-register of a shift file can sit behind a gate, as it does at all three
-corners in runs 008 and 009. A timer that passes no clock edge
-through a gate whose enable is held at 1 (OpenSTA does so) leaves those
-registers without a clock, and the port budgets that refer to them are then
-lost. Such a timer must be set to pass the clock through open gates before
-it reads the shift constraints.
+In ``shift`` the project's constraints hold ``scan_en`` at 1 at its port,
+which holds every clock gate's test enable at 1 as well. The kit's clock
+gates condition their falling clock arc on the enables and leave the rising
+arc without a condition, and OpenSTA drops that rising arc while a condition
+holds. The registers behind the 21 gates then have no clock, and a port
+budget that refers to one of them is lost. The hand-off shift files
+therefore hold ``scan_en`` at 1 on the ``SE`` pin of each of the 11,931 scan
+flip-flops and at 0 on the ``SE`` pin of each clock gate, with the gates'
+functional enables free. OpenSTA then passes the clock through every gate on
+the kit's own Liberty, and the timed paths stay the same, because
+``scan_en`` has no input delay in ``shift``.
+
+``make handoff`` times each mode and corner twice in OpenSTA on the hand-off
+DEF and SPEF (``make handoff-sta``). The project's constraints are timed as
+sign-off reads them, in the session that writes the file, and the hand-off
+file is timed alone, on the kit's own Liberty, in a session of its own. The
+target fails on a warning while the hand-off files are read, on any
+unconstrained endpoint or register without a clock, on a missing report and
+on any endpoint whose setup or hold slack differs between the two. Each mode
+and corner has about 24,850 setup and 24,850 hold endpoints. The ``sta``
+program, reading ``wte.v`` in place of the DEF, gave the same slack at every
+endpoint with the shift file at ``ss`` (release 1.1 hand-off, by hand). It
+warns only that the fill and tap cells in the netlist have no timing model.
+
+.. list-table:: Worst slack in ps, equal for both sets, with no differing or unconstrained endpoint
+   :header-rows: 1
+
+   * - Layout
+     - Mode
+     - SS setup / hold
+     - TT setup / hold
+     - FF setup / hold
+   * - 1.0
+     - func
+     - 45.806 / 29.531
+     - 235.164 / 17.696
+     - 295.712 / 8.599
+   * - 1.0
+     - shift
+     - 4515.153 / 27.011
+     - 4637.213 / 15.361
+     - 4703.304 / 8.599
+   * - 1.1 (ECO)
+     - func
+     - 45.806 / 29.531
+     - 235.183 / 17.696
+     - 296.028 / 8.599
+   * - 1.1 (ECO)
+     - shift
+     - 4514.828 / 26.723
+     - 4637.574 / 15.746
+     - 4703.510 / 8.599
+
+The 1.0 rows come from the release 1.1 hand-off rules on the 1.0 layout, and
+the 1.1 rows from the release 1.1 hand-off. ``HANDOFF_STA_SDC`` times other
+constraints in place of the hand-off's, with ``{mode}`` and ``{corner}`` in
+the path, and ``HANDOFF_STA_NAME`` keeps their reports apart. Given the files
+of the earlier rules on the 1.0 layout, the target failed at every mode and
+corner. In ``func`` 1,289 to 1,817 endpoints differed. In ``shift`` OpenSTA
+found 7,291 unconstrained endpoints, and 23,653 to 23,666 endpoints
+differed. Given the project's own constraints, read on the kit's own
+Liberty, it passed in ``func`` and failed in ``shift`` with 6,664
+unconstrained endpoints at every corner.
+
+On other parasitics the nearest register can be another one. It then shares
+another part of the clock tree with each port register, so the common-path
+credit of a port path changes. With the sign-off extraction this moved
+single port paths by up to 7.5 ps and the worst slack by up to 1.0 ps
+(run 008).
 
 Timing views
 ~~~~~~~~~~~~
@@ -244,17 +317,28 @@ SRAM macro, and the views do not rest on the macros' typical-only timing.
    * - Mode
      - Arcs at the ports
    * - ``func``
-     - setup and hold of every data input and raw reset against its own
-       clock, and clock-to-output of every output. ``scan_in`` and
-       ``scan_out`` are timed against the clock of their chain's domain.
+     - setup and hold of every data input against its own clock, and
+       clock-to-output of every output. ``scan_in`` and ``scan_out`` are
+       timed against the clock of their chain's domain. The raw resets have
+       no arcs.
    * - ``shift``
-     - setup and hold of every input against ``scan_clk``, ``scan_en``
-       included, and clock-to-output of every output from ``scan_clk``
+     - setup and hold of every input against ``scan_clk``, ``scan_en`` and
+       the raw resets included, and clock-to-output of every output from
+       ``scan_clk``
 
-A view holds no path exceptions. The raw resets therefore keep a hold check
-and a single-cycle setup check, where the constraints give them a 1.0 ns
-bound and no hold check, so the view is tighter than the block at those
-pins.
+Each raw reset reaches only the first stage of its own synchronizer. The
+constraints bound that path inside the block to 1.0 ns without clock latency
+and check no hold on it, and a view can hold neither, so the functional
+views are written with a false path from each raw reset. The chip must time
+``core_rst_n``, ``cfg_rst_n`` and ``trace_rst_n`` as asynchronous inputs,
+with no setup or hold check against any clock. Any bound on its own reset
+wiring up to the pins is the chip's.
+
+Each view is written in a session with its own corner alone. At every one
+of the 191 outputs the ``ff`` view's clock-to-output lies below the ``ss``
+view's, ``m_axis_tdata[0]`` for example at 141.6 against 234.5 ps in
+``func`` and 202.4 against 333.3 ps in ``shift`` (release 1.1 hand-off, the
+same on the 1.0 layout).
 
 Checks
 ~~~~~~
@@ -262,7 +346,10 @@ Checks
 ``make handoff`` ends with a check of the folder. It fails if a file is
 missing or empty, if a constraints file reads another file, the environment
 or a path of the build machine, or lacks its clocks or its register-based
-port budgets, and if a timing view does not read back with the arcs in the
-table above. ``make handoff-cases`` shows that the check fails on a missing
-view, on the project's own constraints and on a functional view in place of
-a shift view.
+port budgets, if a timing view does not read back with the arcs in the table
+above, if a functional view has an arc at a raw reset, and if a fast view's
+clock-to-output is not below the slow view's at every output.
+``make handoff-cases`` shows that the check fails on a missing view, on the
+project's own constraints, on a functional view in place of a shift view, on
+a functional view whose ``core_rst_n`` carries the arcs of a data input, and
+on a fast view that holds the slow corner's delays.

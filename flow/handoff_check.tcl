@@ -73,6 +73,9 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   lappend scan_in "scan_in\[$chain\]"
   lappend scan_out "scan_out\[$chain\]"
 }
+# The raw resets are timed against scan_clk in shift only. In func the constraints replace their
+# single-cycle setup by a bound inside the block and remove their hold check, so a view has no arc.
+set raw_resets {core_rst_n cfg_rst_n trace_rst_n}
 set expected [dict create func [list \
     core_clk setup {sm0_ev_valid sm3_ev_target[44] sm_timestamp[0]} \
     core_clk hold {sm0_ev_valid sm3_ev_target[44] sm_timestamp[0]} \
@@ -84,8 +87,8 @@ set expected [dict create func [list \
     trace_clk hold {m_axis_tready} \
     trace_clk {Reg Clk to Q} {m_axis_tvalid m_axis_tlast m_axis_tdata[127]}] \
   shift [list \
-    scan_clk setup [concat $scan_in scan_en] \
-    scan_clk hold [concat $scan_in scan_en] \
+    scan_clk setup [concat $scan_in scan_en $raw_resets] \
+    scan_clk hold [concat $scan_in scan_en $raw_resets] \
     scan_clk {Reg Clk to Q} $scan_out]]
 
 set libraries {}
@@ -125,6 +128,72 @@ foreach corner $corners {
         }
       }
     }
+    if {$mode eq "func"} {
+      dict for {key ports} $arcs {
+        lassign $key from
+        foreach port [lsort -unique [concat $from $ports]] {
+          if {$port in $raw_resets} {
+            fail "$name has a [lrange $key 1 end] arc from $from to $port, which the constraints remove"
+          }
+        }
+      }
+    }
+  }
+}
+
+# clock-to-output of every output, the first entry of its rise table
+proc clock_to_output {text} {
+  set delays {}
+  set pin ""
+  set edge 0
+  set rise 0
+  foreach line [split $text \n] {
+    if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
+      set edge 0
+      set rise 0
+    } elseif {[regexp {^\s*timing\s*\(} $line]} {
+      set edge 0
+      set rise 0
+    } elseif {[regexp {^\s*timing_type\s*:\s*rising_edge} $line]} {
+      set edge 1
+    } elseif {$edge && [regexp {^\s*cell_rise\s*\(} $line]} {
+      set rise 1
+    } elseif {$rise && [regexp {values\s*\(\s*"\s*([-0-9.eE+]+)} $line -> value]} {
+      if {![dict exists $delays $pin] || $value < [dict get $delays $pin]} {
+        dict set delays $pin $value
+      }
+      set rise 0
+    }
+  }
+  return $delays
+}
+
+# Each view is written in a session with its own corner alone, so the fast view must be faster.
+# With the slow corner loaded as well, it would take the slow clock-to-output and hide hold misses.
+foreach mode $modes {
+  set slow ${design}_$mode.ss.lib
+  set fast ${design}_$mode.ff.lib
+  if {![file isfile $path($slow)] || ![file isfile $path($fast)]} continue
+  set slow_delays [clock_to_output [read_text $path($slow)]]
+  set fast_delays [clock_to_output [read_text $path($fast)]]
+  if {[dict size $slow_delays] == 0} {
+    fail "$slow has no clock-to-output arc"
+    continue
+  }
+  set slower {}
+  dict for {port delay} $slow_delays {
+    if {![dict exists $fast_delays $port]} {
+      fail "$fast has no clock-to-output arc to $port"
+    } elseif {[dict get $fast_delays $port] >= $delay} {
+      lappend slower "$port [dict get $fast_delays $port] against $delay"
+    }
+  }
+  if {[llength $slower]} {
+    fail "$fast clock-to-output is not below ${slow}'s at [llength $slower] outputs ([lindex $slower 0] ps)"
+  }
+  set port [lindex [lsort [dict keys $slow_delays]] 0]
+  if {[dict exists $fast_delays $port]} {
+    puts "handoff: $mode clock-to-output at [dict size $slow_delays] outputs, $port [dict get $slow_delays $port] ps at ss and [dict get $fast_delays $port] ps at ff"
   }
 }
 
@@ -132,4 +201,4 @@ if {$failures} {
   puts "handoff: $failures faults in $out"
   exit 1
 }
-puts "handoff: [llength $names] files in $out, constraints stand alone, timing views read back with their port arcs"
+puts "handoff: [llength $names] files in $out, constraints stand alone, timing views read back with their port arcs, no raw reset arc in func, fast views faster"
