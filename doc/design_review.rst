@@ -160,6 +160,54 @@ Second review
        gate.
      - ``ages``: an SM idle for a whole timestamp range
 
+Review of release 1.1
+---------------------
+
+The plan for the drop flags of release 1.1, a functional ECO on the routed
+1.0 layout, was reviewed against the requirements in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - An ECO configuration of another name that includes the 1.0 limits is
+       bound by no locked limits file of its own name. One named ``wte``
+       would share the 1.0 run's folder, which every run empties, and its
+       pending keys.
+     - serious
+     - The ECO's configuration ``signoff/wte_eco1.toml`` includes the locked
+       ``signoff/wte_eco1.limits.toml``, which includes the 1.0 limits.
+     - sign-off ``lock`` item ``limits`` on ``wte_eco1``, runs 010 and 011.
+       ``make signoff`` and ``make release`` run the two configurations in
+       their own folders.
+   * - E2
+     - Copying the read cone of a fresh synthesis into the 1.0 database
+       replaces the whole cone of read data bits 7:4 (13 counters, holding
+       registers and fields), far beyond 70 cells. Each OR tree also adds a
+       sink to 48 counter nets, so 192 nets or more are rerouted.
+     - serious
+     - A gate-level patch written by hand (``flow/eco1.tcl``): per SM an
+       AND tree over the counter's inverted outputs, a NAND and an AO21 into
+       the read data's D input, and one STATUS select. 72 gates, none
+       removed, 280 nets changed. The goals were set from that count before
+       the first run.
+     - sign-off ``equiv`` against the patched RTL's synthesis, ``frozen``
+       and ``goals``: 72 cells added, 0 removed, 0 moved, 286 nets rerouted,
+       runs 010 and 011
+   * - E3
+     - The ``[frozen]`` placement item fails on any removed start cell, and
+       the plan removed dead gates with no ``except`` entry.
+     - serious
+     - The patch removes no cell. Fillers give way only around the new
+       gates, and the sign-off command does not count them.
+     - sign-off ``frozen`` (placement), runs 010 and 011
+
 Findings during implementation
 ------------------------------
 
@@ -233,11 +281,59 @@ worked through the same way.
        clock gates that ``scan_en`` holds open, which OpenSTA does not clock,
        so it drops those port budgets with only a warning.
      - minor
-     - Stated in the integration notes, with the setting a chip timer needs.
-     - run 008
+     - Fixed in the release 1.1 hand-off (H1 below). Before that it was
+       stated in the integration notes.
+     - run 008, ``make handoff-sta``
    * - I9
      - The equivalence fault check counted a run that ended undecided as a
        caught fault.
      - minor
      - It passes only on a found difference.
      - ``make lec-fault``
+
+Findings in reading release 1.0
+-------------------------------
+
+These were found in the hand-off and sign-off records of release 1.0 and are
+fixed or explained in release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The shift-mode hand-off constraints name reference registers behind
+       clock gates, and OpenSTA passes no clock through a gate held open by
+       ``scan_en``, so it drops those port budgets with a warning.
+     - serious
+     - The shift files hold ``scan_en`` on the ``SE`` pins of the scan
+       flip-flops and clock gates, not at the port, and the constraints are
+       resolved by OpenSTA itself.
+     - ``make handoff-sta``: no unconstrained endpoint and equal slack at
+       every endpoint, both modes, every corner, run 010
+   * - H2
+     - The timing views carry no exceptions, so the raw reset inputs keep a
+       single-cycle setup and a hold check that the constraints remove.
+     - minor
+     - The functional views are written with a false path from each raw
+       reset.
+     - the view check of ``make handoff`` and its case ``reset_arcs``,
+       run 010
+   * - H3
+     - DRC was judged on 165 of the 228 windows.
+     - minor
+     - The DRC check alone ran with further seeds on the 1.1 GDS.
+     - run 010
+   * - H4
+     - The layout tool's timer and sign-off's differ by 10 to 15 ps of
+       setup at TT and FF on the ``sm0_ev_ready`` output path.
+     - minor
+     - Traced: the layout tool takes the reference register's clock on the
+       capture side (early, with common-path credit), sign-off on the launch
+       side (late). The integration notes state it for the chip's timer.
+     - run 010

@@ -231,6 +231,17 @@ parasitics of the 1.0 layout, the shift constraints picked the same
 reference register as sign-off and gave its figures to the last digit
 (4,519.817 ps setup, 26.182 ps hold).
 
+OpenSTA times a reference pin on the same side of the variation window as
+the data path: the late clock arrival for setup and the early one for hold,
+with no common-path credit. Some timers take it as a capture clock instead,
+with the early arrival for setup, the late one for hold and common-path
+credit. Such a timer reads less slack at every output with a reference pin,
+by up to 21.5 ps (``scan_out`` at ``ss``) and by 10 to 16 ps at the
+``smN_ev_ready`` outputs of the 1.0 layout (run 010). The block's output
+margins are large enough for either reading (at least 112 ps of setup and
+35 ps of hold in ``func``), but the chip's budget should be checked with
+the chip's own timer.
+
 In ``shift`` the project's constraints hold ``scan_en`` at 1 at its port,
 which holds every clock gate's test enable at 1 as well. The kit's clock
 gates condition their falling clock arc on the enables and leave the rising

@@ -979,3 +979,50 @@ the FIFO handshake) keep plain flip-flops and stay off the chains. A scan
 flip-flop would put its input mux between the two stages and hang the next
 scan input on the first stage's output, and both cut the time that the first
 stage has to settle.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds ``STATUS.DROPPED`` (see Overflow and resync) to the routed
+1.0 layout as a functional ECO. The 1.0 RTL, bench, constraints and layout
+scripts stay as they are, and make still builds the 1.0 database from them.
+The RTL, reference model and bench change only as patches in ``eco/``,
+which make applies to a copy. The copy is synthesized with the 1.0 settings,
+and that netlist is the reference of the ECO's equivalence check.
+
+The layout change is a gate-level patch written by hand, because a fresh
+synthesis names its gates differently and its read cone would replace far
+more than the change. The script finds the drop counters, the read-data
+flip-flops and the read select by their register names. The kit's scan
+flip-flops have only an inverted output, so each SM's flag is a NAND over
+an AND tree that finds the counter at zero.
+
+.. list-table:: ECO gates
+   :header-rows: 1
+
+   * - Function
+     - Gates
+     - Inputs
+   * - counter at zero, per SM
+     - 12 AND4, then 3 AND4
+     - the inverted outputs of the 48 bits of ``SMn_DROPS``
+   * - flag, per SM
+     - NAND3
+     - the three AND4 outputs
+   * - read data, per SM
+     - AO21 into the D input of read data bit 4+n
+     - the flag and the select, ORed with the old D input
+   * - ``STATUS`` select
+     - AND4, AND5, NOR3, AND3
+     - the read word (2), the held read and the cfg reset
+
+The patch adds 72 gates and removes none. 280 nets change: the 192 counter
+outputs, the 12 select inputs and the 4 old D inputs gain a sink, and 72
+nets are new. Every 1.0 cell is locked while each new gate is placed at the
+centre of its inputs (the AO21 at its flip-flop) and legalized. Fillers are
+cleared only within 3 um and three rows of a new gate, and only the changed
+nets are routed again, followed by fill and the GDS. The counters sit beside
+the register block at the left edge, so the new wires are short. The new
+paths run from ``core_clk`` to ``cfg_clk``, timed as one core cycle like the
+counter reads. The scan chains, clock trees and every 1.0 cell keep their
+places.
