@@ -10,6 +10,8 @@ PNR_HOOKS := tools/pnr_hooks.tcl
 
 THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
+# the synthesis script finds the kit through the environment
+export FLOW_HOME
 KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # libraries, as the synthesis script reads them
