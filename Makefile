@@ -34,6 +34,7 @@ include flow/stages.mk
 include flow/handoff.mk
 include flow/picture.mk
 include flow/eco.mk
+include tests/eco_bench.mk
 include tests/unit.mk
 
 # synthesis and equivalence
@@ -110,13 +111,13 @@ release: $(SIGNOFF_INPUTS)
 	$(call signoff_both,--release); status=$$?; \
 	  $(MAKE) own-checks own-checks-cases check-floorplan check-floorplan-cases check-clocks check-clocks-cases \
 	    hold-report hold-report-cases csr-hold csr-hold-cases wrappers-fault lec-fault gds-cases floorplan-picture handoff handoff-cases \
-	    eco-base eco-own-checks eco-handoff \
+	    eco-base eco-own-checks eco-bench-unpatched eco-handoff \
 	    || status=1; \
 	  exit $$status
 
 # continuous integration
 .PHONY: ci
-ci: function eco-bench wrappers csr-hold csr-hold-cases synth place check-floorplan early lec-placed
+ci: function eco-bench eco-bench-unpatched wrappers csr-hold csr-hold-cases synth place check-floorplan early lec-placed
 
 # own sign-off scripts
 # these cover the targets that the sign-off command does not measure, and CHECK_LAYOUT names the

@@ -197,6 +197,75 @@ source, so a run repeats exactly in any simulator.
        ``bready`` and ``rready``, counter ``_LO`` and ``_HI`` while counting,
        and ``COUNTER_CLEAR``.
 
+Drop flags of release 1.1
+-------------------------
+
+Release 1.1 adds ``STATUS.DROPPED``. Its bench and model are the 1.0 files
+with ``eco/bench.patch`` applied, which ``make eco-source`` does for the
+patched copy. Each ``STATUS`` read compares bits 7:4 with the model wherever
+the model knows the flag, and bits 3:0 are checked as before.
+
+The model follows each SM's drop counter from its last clear, which is the
+write response of ``COUNTER_CLEAR`` or the end of a core reset. The flag is
+known to be 1 once a read of ``SMn_DROPS`` asked after the clear returned more
+than zero, or once the stream lacks a packet that can only have been dropped,
+for an event taken after the clear and after the loss region of any reset. It
+is known to be 0 when no packet of the SM has been lost since the clear and
+none is still owed. Events taken up to eight core cycles ahead of a
+``COUNTER_CLEAR`` write count as taken after it, because they may still be in
+the lanes when it lands. A read of zero at a quiet point also makes the flag 0
+until a packet of the SM is lost or owed. Where none of this holds, and while a
+clear is in flight, the bit is not judged. A passing run prints how many flags
+it checked. ``check_counters`` reads ``STATUS`` after the counters, so all four
+flags are checked at each quiet point of a run.
+
+The runs below set and clear the flags on purpose. Patterns are bits 7:4, so
+0110 means SM2 and SM1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Drop flag cases
+   * - ``overflow``
+     - All four set after the loaded capture. ``COUNTER_CLEAR`` clears them,
+       then SM0 and SM2 alone drop into a stalled stream and read 0101. The
+       refused full packets, which no marker counts, then set SM1 and SM3.
+   * - ``reset_core``
+     - SM1 and SM2 alone drop and read 0110. The core reset is released just
+       before a cfg edge, and a ``STATUS`` read taken in the first core cycle
+       after it must read 0000 while events are offered again.
+   * - ``reset_cfg``
+     - SM0 and SM3 alone drop and read 1001 before the cfg reset and in the
+       first ``STATUS`` read after it, which follows the read held through the
+       reset. The ``COUNTER_CLEAR`` after the reset brings them to 0000.
+   * - ``reset_trace``
+     - The flags read 0 while the trace reset is held with no drop since the
+       clear, and 1111 after the eight link-down drops per SM. A trace reset
+       with no traffic then leaves 1111.
+   * - ``axil``
+     - Three ``STATUS`` reads beside a ``COUNTER_CLEAR`` write, each after
+       drops on a different set of SMs. The read is offered with the write,
+       one cfg cycle after it, or in the cycle that first shows ``BVALID``
+       with ``BREADY`` held low. The bench records the edge that takes the
+       read address and the edge that raises ``BVALID``. A read taken at or
+       before that edge must return the flags from before the clear, a later
+       one 0000.
+
+``make eco-bench-unpatched`` shows that these checks fail on the 1.0 RTL,
+whose bits 7:4 read 0. It copies the 1.0 RTL and bench to
+``build/eco1/unpatched``, applies only the bench patch, builds the bench in
+two states with the simulator, and runs ``reset_core``, ``reset_trace``,
+``reset_cfg``, ``overflow`` and ``axil`` with their plusargs from
+``design.json``. Each run must fail, and each error that the run counts must
+be one of its printed ``STATUS.DROPPED reads`` lines. A run that passes,
+fails on another check, or ends without its error count fails the target.
+
+Two cases of the interface specification are not judged. A ``STATUS`` read
+in the cycle of a drop is left open, because the bench does not know the
+cycle at which a drop is counted. A counter that wraps to exactly zero after
+2^48 drops would take far longer than any run.
+
 Unit bench of the register block
 --------------------------------
 
