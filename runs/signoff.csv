@@ -18,3 +18,22 @@ wte,setup_slack_ns,0.052716
 wte,synth_cells,48878
 wte,timed_endpoints,49716
 wte,wire_length_um,340568
+wte_eco1,bench_cycles,7066
+wte_eco1,bench_dropped_packets,0
+wte_eco1,bench_events_per_cycle,4
+wte_eco1,bench_flush_cycles,127
+wte_eco1,bench_packet_bits_mean,22.86
+wte_eco1,bench_trace_beats_per_cycle,1
+wte_eco1,cell_area_um2,8923.37
+wte_eco1,core_area_um2,19894.1
+wte_eco1,die_area_um2,21167.4
+wte_eco1,excepted_endpoints,46
+wte_eco1,exceptions,10
+wte_eco1,hold_slack_ns,0.006173
+wte_eco1,max_delays_ns,1
+wte_eco1,period_ns,1
+wte_eco1,power_mw,91.0284
+wte_eco1,setup_slack_ns,0.052716
+wte_eco1,synth_cells,49219
+wte_eco1,timed_endpoints,49716
+wte_eco1,wire_length_um,341076
