@@ -98,22 +98,32 @@ endef
 SIGNOFF_INPUTS = $(SYNTH_NETLIST) $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds \
   $(ECO_SRC)/design.json $(ECO_SYNTH_NETLIST) $(ECO_PNR_DIR)/6_final.def $(ECO_PNR_DIR)/6_final.gds
 
-# the sign-off command first, then the project's own checks, which it does not make
-signoff: $(SIGNOFF_INPUTS)
-	$(call signoff_both,); status=$$?; \
-	  $(MAKE) own-checks check-clocks hold-report handoff eco-base eco-own-checks eco-handoff || status=1; \
-	  exit $$status
+# the project's own checks run beside the sign-off command, CHECK_JOBS at a time, since neither
+# reads what the other writes
+# $(call with_own_checks,SIGNOFF_OPTIONS,TARGETS)
+CHECK_JOBS ?= 4
+define with_own_checks
+mkdir -p build/logs; \
+$(MAKE) --no-print-directory -j $(CHECK_JOBS) $(2) > build/logs/own-checks.log 2>&1 & checks=$$!; \
+$(call signoff_both,$(1)); status=$$?; \
+wait $$checks || status=1; \
+echo "own checks:"; cat build/logs/own-checks.log; \
+exit $$status
+endef
 
-# release: the sign-off command at the release bars, then every own check with its bad inputs and
+OWN_CHECKS := own-checks check-clocks hold-report handoff eco-base eco-own-checks eco-handoff
+OWN_CHECK_CASES := own-checks-cases check-floorplan check-floorplan-cases check-clocks-cases hold-report-cases \
+  csr-hold csr-hold-cases wrappers-fault lec-fault gds-cases floorplan-picture handoff-cases eco-bench-unpatched
+
+# the sign-off command on both configurations, and the project's own checks, which it does not make
+signoff: $(SIGNOFF_INPUTS)
+	@$(call with_own_checks,,$(OWN_CHECKS))
+
+# release: the sign-off command at the release bars, and every own check with its bad inputs and
 # the hand-off views, for 1.0 and for the ECO
 .PHONY: release
 release: $(SIGNOFF_INPUTS)
-	$(call signoff_both,--release); status=$$?; \
-	  $(MAKE) own-checks own-checks-cases check-floorplan check-floorplan-cases check-clocks check-clocks-cases \
-	    hold-report hold-report-cases csr-hold csr-hold-cases wrappers-fault lec-fault gds-cases floorplan-picture handoff handoff-cases \
-	    eco-base eco-own-checks eco-bench-unpatched eco-handoff \
-	    || status=1; \
-	  exit $$status
+	@$(call with_own_checks,--release,$(OWN_CHECKS) $(OWN_CHECK_CASES))
 
 # continuous integration
 .PHONY: ci
