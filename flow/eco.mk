@@ -93,3 +93,14 @@ eco-check-floorplan: $(ECO_PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.odb scripts/c
 .PHONY: eco-handoff
 eco-handoff: $(ECO_PNR_DIR)/6_final.gds
 	$(MAKE) --no-print-directory HANDOFF_SOURCE=$(ECO_PNR_DIR) HANDOFF_DIR=$(ECO_DIR)/handoff handoff handoff-cases
+
+# picture of the ECO's gates among the counters and the register block, copied to runs/eco.png
+$(ECO_PNR_DIR)/eco.png: $(ECO_PNR_DIR)/6_final.odb flow/eco_picture.py flow/floorplan_picture.py
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(ECO_PNR_DIR)/6_final.def PICTURE_PNG=$@ PICTURE_WIDTH=600 \
+	  $(PYTHON_EXE) flow/eco_picture.py > $(ECO_PNR_DIR)/logs/eco_picture.log 2>&1 \
+	  || (tail -20 $(ECO_PNR_DIR)/logs/eco_picture.log; exit 1)
+	@grep '^eco picture:' $(ECO_PNR_DIR)/logs/eco_picture.log
+
+.PHONY: eco-picture
+eco-picture: $(ECO_PNR_DIR)/eco.png
+	cp $< runs/eco.png

@@ -102,6 +102,16 @@ give the cause and fix of each run that decided something.
      - 0
      - 0 judged
      - 8,916
+   * - 10, ECO of release 1.1
+     - 5df3426
+     - ECO on the routed 1.0 layout, sign-off of ``wte_eco1`` with
+       ``--record`` PASS, own checks, hand-off
+     - +52.7
+     - 0
+     - +6.2 (shift, FF)
+     - 0
+     - 0 judged
+     - 8,923
 
 Records
 -------
@@ -118,3 +128,4 @@ Records
    007-release-bars
    008-handoff-views
    009-release-1.0
+   010-eco-drop-flags
