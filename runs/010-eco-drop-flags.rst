@@ -5,8 +5,8 @@ Release 1.1: drop flags by ECO
 ``flow/eco1.tcl`` (``make eco-gds``, commit a9d92b3 with the gate names of
 1644ee2). The start is the routed 1.0 database, whose DEF ``make eco-base``
 checks against the one of run 009 (sha256 65a27339...). The RTL patch was
-synthesized with the 1.0 settings into 49,229 cells, the reference for the
-ECO's equivalence check.
+synthesized with the 1.0 settings into 49,219 cells (sign-off's count,
+macros aside), the reference for the ECO's equivalence check.
 
 ECO stage
 ---------
@@ -26,6 +26,9 @@ route stage to the tenth of a ps (func SS setup +45.6, FF hold +8.6; shift
 FF hold +8.6). The new paths from the drop counters (``core_clk``) to the
 read data (``cfg_clk``) have at least 624 ps of setup and 48 ps of hold
 slack in the layout tool.
+
+Run again after the start check was added, the ECO wrote the same routed DEF
+byte for byte (sha256 ec1ebe38...), so the stage repeats at its thread count.
 
 The first run wrote each gate under the name of its output net, and the
 sign-off command's netlist reader refused a cell and a net of one name. The
