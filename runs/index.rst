@@ -112,6 +112,16 @@ give the cause and fix of each run that decided something.
      - 0
      - 0 judged
      - 8,923
+   * - 11, release 1.1
+     - 9039a68, clean checkout
+     - ``make release``: 1.0 from RTL to GDS, the ECO, sign-off
+       ``--release`` PASS on ``wte`` and ``wte_eco1``, own checks, hand-off
+     - +52.7
+     - 0
+     - +6.2 (shift, FF)
+     - 0
+     - 0 judged
+     - 8,923
 
 Records
 -------
@@ -129,3 +139,4 @@ Records
    008-handoff-views
    009-release-1.0
    010-eco-drop-flags
+   011-release-1.1
