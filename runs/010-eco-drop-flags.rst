@@ -253,6 +253,56 @@ in a session with its own corner alone, and the check now requires each ff
 clock-to-output to be below the ss one (191 outputs, for example
 ``m_axis_tdata[0]`` at 141.6 against 234.5 ps in ``func``).
 
+DRC over the windows of the 1.1 GDS
+-----------------------------------
+
+The sign-off command's DRC check draws 46 of the die's 228 windows a run, and
+``--seed`` draws others (review finding H3). The windows form a grid of 19
+columns and 12 rows, each 9.686 x 9.585 um, found from the extent of each
+run's clipped window files. The DRC check alone ran on the ECO's GDS with
+seeds from 1 upward, each with its own output folder and two threads.
+
+To save compute, a seed's run was stopped once its window files were written
+and before the deck had judged them, if it would add fewer than four windows
+not yet judged. A stopped run counts for nothing. Thirteen seeds ran in full
+(1 to 10, 12, 17 and 19), each about 35 minutes on two threads beside other
+work, and each gave PASS with 0 violations. Seeds 11, 13 to 16, 18 and 20 to
+36 were stopped.
+
+Together the thirteen runs judged 190 of the 228 windows. The 38 below were
+never drawn, by column (0 at the left) for each row (0 at the bottom). Most
+lie along the die's left and right edges and over the lanes' state macros
+near the bottom edge. Why the sampler draws them so rarely was not traced.
+The DRC check stays unjudged there.
+
+.. list-table:: Windows never drawn
+   :header-rows: 1
+
+   * - Row
+     - Columns
+   * - 0
+     - 0, 18
+   * - 1
+     - 0, 3, 4, 14
+   * - 2
+     - 0, 3, 4, 5, 9, 10, 14, 18
+   * - 3
+     - 0, 4, 5, 9, 13, 17, 18
+   * - 4
+     - 4
+   * - 5
+     - 4, 8
+   * - 6
+     - 18
+   * - 8
+     - 15, 18
+   * - 9
+     - 3, 15, 18
+   * - 10
+     - 1, 18
+   * - 11
+     - 0, 1, 2, 14, 15, 18
+
 Setup at the outputs in the two timers
 --------------------------------------
 
