@@ -176,7 +176,8 @@ The floorplan check was written for the placed stage. On the routed layout of
 1.0 it reports one ``scan_en`` net with 67 loads, over its bound of 32,
 which the placed stage met. Which later step joined those loads was not
 traced. The ECO gives the same line, and the command's electrical checks pass
-on both.
+on both. Given 1.0's placed DEF in place of the ECO's, the comparison failed
+as it must, on the utilization line and the ``scan_en`` tree.
 
 Bench, coverage and mutants of the patched copy
 -----------------------------------------------
