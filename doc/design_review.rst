@@ -327,7 +327,9 @@ fixed or explained in release 1.1.
    * - H3
      - DRC was judged on 165 of the 228 windows.
      - minor
-     - The DRC check alone ran with further seeds on the 1.1 GDS.
+     - The DRC check alone ran with further seeds on the 1.1 GDS. The
+       sample is not uniform, so 193 of the 228 windows were judged, and the
+       35 never drawn stay listed as unjudged.
      - run 010
    * - H4
      - The layout tool's timer and sign-off's differ by 10 to 15 ps of

@@ -146,6 +146,12 @@ marker outside the 13 or 14 rules that stock blocks break too (22,173 to
 each window's GDS. The remaining 63 windows were never drawn and stay
 unchecked; the later seeds added few new ones.
 
+Correction, from run 010: the release run draws from the default seed, which
+is not ``--seed 1`` (the two share 8 of their 46 windows), so the first row is
+the default draw. Counted again by the vias in each window's GDS, which mark
+the window more reliably than the clipped cells and wires, seed 4 added 20
+windows, and the nine runs judged 166 of the 228, with 62 never drawn.
+
 Own checks on the team's tools
 ------------------------------
 

@@ -268,15 +268,20 @@ and before the deck had judged them, if it would add fewer than four windows
 not yet judged. A stopped run counts for nothing. Thirteen seeds ran in full
 (1 to 10, 12, 17 and 19), each about 35 minutes on two threads beside other
 work, and each gave PASS with 0 violations. Seeds 11, 13 to 16, 18 and 20 to
-36 were stopped.
+40 were stopped, each adding 0 to 3 windows. The draw depends on the seed
+alone: seed 2 drew the same 46 windows on the 1.0 and the 1.1 GDS.
 
-Together the thirteen runs judged 190 of the 228 windows. The 38 below were
-never drawn, by column (0 at the left) for each row (0 at the bottom). Most
-lie along the die's left and right edges and over the lanes' state macros
-near the bottom edge. Why the sampler draws them so rarely was not traced.
-The DRC check stays unjudged there.
+The thirteen runs judged 190 windows. The run without ``--seed`` on the same
+GDS, the layout run above, passed DRC and adds three (column 3 of row 1,
+column 17 of row 3, column 18 of row 6), so 193 of the 228 windows were
+judged. The 35 below were never judged, by column (0 at the left) for each
+row (0 at the bottom). The sample is not uniform: over the seeds, central
+windows came up five to nine times and these edge and macro windows not once
+in most cases. Most lie along the die's left and right edges and over the
+lanes' state macros near the bottom edge. All 13 windows that hold the ECO's
+cells and rerouted nets were judged. The DRC check stays unjudged in the 35.
 
-.. list-table:: Windows never drawn
+.. list-table:: Windows never judged
    :header-rows: 1
 
    * - Row
@@ -284,17 +289,15 @@ The DRC check stays unjudged there.
    * - 0
      - 0, 18
    * - 1
-     - 0, 3, 4, 14
+     - 0, 4, 14
    * - 2
      - 0, 3, 4, 5, 9, 10, 14, 18
    * - 3
-     - 0, 4, 5, 9, 13, 17, 18
+     - 0, 4, 5, 9, 13, 18
    * - 4
      - 4
    * - 5
      - 4, 8
-   * - 6
-     - 18
    * - 8
      - 15, 18
    * - 9
