@@ -104,6 +104,11 @@ max = 24.0
 figure = "bench_trace_beats_per_cycle"
 min = 1.0
 
+# sync beats inside the sustained window, more than the deepest queue's entries
+[[goal]]
+figure = "bench_window_sync_beats"
+min = 8
+
 # outline fixed at RTL freeze: die 184.032 x 115.020 um (core 179.712 x 110.700 um
 # at 54% utilization and 1.6 to 1, 2.16 um margins)
 [[goal]]
