@@ -154,3 +154,18 @@ handoff-cases: $(HANDOFF_FILES) flow/handoff_check.tcl
 	  fi; \
 	  echo "case $$name: failed as expected"; \
 	done
+
+# the abstract against an earlier release's, whose hand-off LEF ABSTRACT_REF names
+.PHONY: abstract-compare abstract-compare-cases
+abstract-compare: $(HANDOFF_DIR)/wte.lef flow/abstract_compare.py
+	@test -f "$(ABSTRACT_REF)" || { echo "abstract-compare: ABSTRACT_REF names no file: '$(ABSTRACT_REF)'"; exit 1; }
+	python3 flow/abstract_compare.py $(ABSTRACT_REF) $(HANDOFF_DIR)/wte.lef
+
+# a copy with one pin moved by a track must fail
+abstract-compare-cases: $(HANDOFF_DIR)/wte.lef flow/abstract_compare.py
+	@mkdir -p $(HANDOFF_DIR)/cases
+	awk '/^  PIN /{ pin++ } pin == 1 && /^ *RECT / && !done { $$3 = $$3 + 0.216; $$5 = $$5 + 0.216; done = 1 } { print }' \
+	  $(HANDOFF_DIR)/wte.lef > $(HANDOFF_DIR)/cases/moved_pin.lef
+	@if python3 flow/abstract_compare.py $(HANDOFF_DIR)/wte.lef $(HANDOFF_DIR)/cases/moved_pin.lef; then \
+	  echo "abstract-compare-cases: a moved pin passed"; exit 1; \
+	else echo "abstract-compare-cases: a moved pin failed, as it must"; fi

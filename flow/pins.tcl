@@ -25,8 +25,11 @@ proc check_capacity {edge begin end names} {
 }
 proc edge_region {edge begin end names} {
   check_capacity $edge $begin $end $names
-  set_io_pin_constraint -pin_names $names -region $edge:[format %.3f $begin]-[format %.3f $end]
+  foreach name $names {
+    dict set ::pin_regions $name [list $edge $begin $end]
+  }
 }
+set pin_regions [dict create]
 
 # core clock at the lower-left corner
 set clock_x [expr {$core_llx + 0.5}]
@@ -65,8 +68,50 @@ edge_region left $corner_keepout [expr {$state_row_y + $state_height}] [ports_li
 edge_region left [expr {$state_row_y + $state_height + 1.0}] [expr {$die_height - $corner_keepout}] \
   [ports_like {s_axil_* cfg_clk cfg_rst_n}]
 
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -corner_avoidance $corner_keepout -min_distance 2 -min_distance_in_tracks
+# pin shapes of release 1.1
+# The regions above placed the pins of release 1.0, and the pin placer's choice inside them follows
+# the netlist. The shapes are therefore taken from the table of release 1.1, so that every later
+# release keeps its abstract, and each is checked against its region.
+set pin_table [open [file join [file dirname [info script]] pins_release_1.1.txt]]
+set table_count 0
+while {[gets $pin_table line] >= 0} {
+  if {[string match "#*" $line]} {
+    continue
+  }
+  lassign $line name layer x1 y1 x2 y2 status
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "pins: $name of the table is no port"
+  }
+  set bpins [$bterm getBPins]
+  if {[llength $bpins] > 0} {
+    set box [lindex [[lindex $bpins 0] getBoxes] 0]
+    if {[list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ne [list $layer $x1 $y1 $x2 $y2]} {
+      error "pins: $name is placed away from its shape in the table"
+    }
+  } else {
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[$db getTech] findLayer $layer] $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus $status
+  }
+  incr table_count
+}
+close $pin_table
+
+# every pin inside its region
+dict for {name region} $pin_regions {
+  lassign $region edge begin end
+  set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
+  set along [expr {$edge in {bottom top} ? ([$box xMin] + [$box xMax]) / 2.0 : ([$box yMin] + [$box yMax]) / 2.0}]
+  set along [expr {$along / $dbu}]
+  set die [$block getDieArea]
+  set on_edge [dict get [list bottom [expr {[$box yMin] == [$die yMin]}] top [expr {[$box yMax] == [$die yMax]}] \
+    left [expr {[$box xMin] == [$die xMin]}] right [expr {[$box xMax] == [$die xMax]}]] $edge]
+  if {!$on_edge || $along < $begin || $along > $end} {
+    error "pins: $name lies outside its region on the $edge edge"
+  }
+}
+puts "pins: $table_count pins from the table of release 1.1, each in its region"
 
 # every port placed
 foreach bterm [$block getBTerms] {

@@ -22,6 +22,35 @@ set_max_fanout $max_fanout [current_design]
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+
+# the scan_en tree is kept as built here
+# Setup repair after the clock tree takes out buffers on nets that case analysis holds constant,
+# and left scan_en nets of up to 68 loads against the limit of 32.
+set scan_en_buffers {}
+set queue [list [[$block findBTerm scan_en] getNet]]
+while {[llength $queue] > 0} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      lappend scan_en_buffers $inst
+      lappend queue [[$inst findITerm Y] getNet]
+    }
+  }
+}
+# Their drive is raised to x4 at least, since the placed estimate missed a long leaf net's routed
+# slew by a fifth, and later repair cannot mend a cell that it must not touch.
+set upsized 0
+foreach inst $scan_en_buffers {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(INV|BUF)x([123])_(ASAP7_75t_\w+)$} $master -> kind drive flavor]} {
+    $inst swapMaster [$db findMaster ${kind}x4_$flavor]
+    incr upsized
+  }
+  $inst setDoNotTouch 1
+}
+puts "place: [llength $scan_en_buffers] scan_en buffers kept from later repair, $upsized raised to x4"
 detailed_placement
 improve_placement
 check_placement -verbose

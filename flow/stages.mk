@@ -80,7 +80,7 @@ $(PNR_DIR)/%.png: $(PNR_DIR)/%.odb flow/picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(PNR_DIR)/$*.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -no_init flow/picture.tcl > $(PNR_DIR)/logs/$*.picture.log 2>&1
 
-.PHONY: floorplan pdn scan place place-report place-picture cts route gds pictures check-floorplan check-floorplan-cases check-clocks check-clocks-cases gds-cases hold-report hold-report-cases
+.PHONY: floorplan pdn scan place place-report place-picture cts route gds pictures check-floorplan check-floorplan-routed check-floorplan-cases check-clocks check-clocks-cases gds-cases hold-report hold-report-cases
 floorplan: $(PNR_DIR)/1_floorplan.odb
 pdn: $(PNR_DIR)/2_pdn.odb
 scan: $(PNR_DIR)/3_scan.odb
@@ -108,6 +108,13 @@ check-floorplan: $(PNR_DIR)/4_place.odb scripts/check_floorplan.tcl
 	CHECK_STAGE=placed CHECK_DEF=$(PNR_DIR)/4_place.def $(LAYOUT_CHECK) scripts/check_floorplan.tcl \
 	  > $(CHECK_LOG_DIR)/check_floorplan.placed.log 2>&1 || (grep -v '^\[INFO' $(CHECK_LOG_DIR)/check_floorplan.placed.log; exit 1)
 	@grep '^ok\|^note\|^check_floorplan' $(CHECK_LOG_DIR)/check_floorplan.placed.log
+
+# the placed check again on the routed layout, whose later repairs must keep the scan_en tree
+check-floorplan-routed: $(CHECK_DIR)/6_final.odb scripts/check_floorplan.tcl
+	@mkdir -p $(CHECK_LOG_DIR)
+	CHECK_STAGE=placed CHECK_DEF=$(CHECK_DIR)/6_final.def $(LAYOUT_CHECK) scripts/check_floorplan.tcl \
+	  > $(CHECK_LOG_DIR)/check_floorplan.routed.log 2>&1 || (grep -v '^\[INFO' $(CHECK_LOG_DIR)/check_floorplan.routed.log; exit 1)
+	@grep '^ok\|^note\|^check_floorplan' $(CHECK_LOG_DIR)/check_floorplan.routed.log
 
 check-clocks: $(CHECK_DIR)/6_final.odb scripts/check_clocks.tcl
 	@mkdir -p $(CHECK_LOG_DIR)
