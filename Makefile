@@ -20,22 +20,12 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# release 1.1, a functional ECO on the routed 1.0 layout
-ECO_NAME := wte_eco1
-ECO_DIR := build/eco1
-ECO_SRC := $(ECO_DIR)/src
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/wte.synth.v
-ECO_PNR_DIR := $(ECO_DIR)/pnr
-ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-
 include tools/tools.mk
 include flow/stages.mk
 include flow/handoff.mk
 include flow/picture.mk
-include flow/eco.mk
-include tests/eco_bench.mk
 include tests/unit.mk
+include tests/regress.mk
 
 # synthesis and equivalence
 .PHONY: synth lec lec-placed lec-fault
@@ -85,18 +75,7 @@ early: $(PNR_DIR)/4_place.def
 early-synth: $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) -j $(SIGNOFF_CORES) --out build/signoff-early-synth
 
-# both configurations side by side, release 1.0 and its ECO, each in its own folder
-# $(call signoff_both,OPTIONS)
-define signoff_both
-mkdir -p build/logs; \
-signoff run $(SIGNOFF_CONFIG) $(1) -j $(SIGNOFF_CORES) > build/logs/signoff.wte.log 2>&1 & base=$$!; \
-signoff run $(ECO_SIGNOFF_CONFIG) $(1) -j $(SIGNOFF_CORES) > build/logs/signoff.$(ECO_NAME).log 2>&1 & eco=$$!; \
-wait $$base; base_status=$$?; wait $$eco; eco_status=$$?; \
-cat build/logs/signoff.wte.log build/logs/signoff.$(ECO_NAME).log; \
-[ $$base_status -eq 0 ] && [ $$eco_status -eq 0 ]
-endef
-SIGNOFF_INPUTS = $(SYNTH_NETLIST) $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds \
-  $(ECO_SRC)/design.json $(ECO_SYNTH_NETLIST) $(ECO_PNR_DIR)/6_final.def $(ECO_PNR_DIR)/6_final.gds
+SIGNOFF_INPUTS = $(SYNTH_NETLIST) $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds
 
 # the project's own checks run beside the sign-off command, CHECK_JOBS at a time, since neither
 # reads what the other writes
@@ -105,29 +84,30 @@ CHECK_JOBS ?= 4
 define with_own_checks
 mkdir -p build/logs; \
 $(MAKE) --no-print-directory -j $(CHECK_JOBS) $(2) > build/logs/own-checks.log 2>&1 & checks=$$!; \
-$(call signoff_both,$(1)); status=$$?; \
+signoff run $(SIGNOFF_CONFIG) $(1) -j $(SIGNOFF_CORES) > build/logs/signoff.wte.log 2>&1; status=$$?; \
+cat build/logs/signoff.wte.log; \
 wait $$checks || status=1; \
 echo "own checks:"; cat build/logs/own-checks.log; \
 exit $$status
 endef
 
-OWN_CHECKS := own-checks check-clocks hold-report handoff eco-base eco-own-checks eco-handoff
+OWN_CHECKS := own-checks check-floorplan-routed check-clocks hold-report handoff
 OWN_CHECK_CASES := own-checks-cases check-floorplan check-floorplan-cases check-clocks-cases hold-report-cases \
-  csr-hold csr-hold-cases wrappers-fault lec-fault gds-cases floorplan-picture handoff-cases eco-bench-unpatched
+  csr-hold csr-hold-cases wrappers-fault lec-fault gds-cases floorplan-picture handoff-cases abstract-compare-cases
 
-# the sign-off command on both configurations, and the project's own checks, which it does not make
+# the sign-off command, and the project's own checks, which it does not make
 signoff: $(SIGNOFF_INPUTS)
 	@$(call with_own_checks,,$(OWN_CHECKS))
 
 # release: the sign-off command at the release bars, and every own check with its bad inputs and
-# the hand-off views, for 1.0 and for the ECO
+# the hand-off views
 .PHONY: release
 release: $(SIGNOFF_INPUTS)
 	@$(call with_own_checks,--release,$(OWN_CHECKS) $(OWN_CHECK_CASES))
 
 # continuous integration
 .PHONY: ci
-ci: function eco-bench eco-bench-unpatched wrappers csr-hold csr-hold-cases synth place check-floorplan early lec-placed
+ci: function wrappers csr-hold csr-hold-cases synth place check-floorplan early lec-placed
 
 # own sign-off scripts
 # these cover the targets that the sign-off command does not measure, and CHECK_LAYOUT names the

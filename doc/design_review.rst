@@ -208,6 +208,80 @@ The plan for the drop flags of release 1.1, a functional ECO on the routed
        gates, and the sign-off command does not count them.
      - sign-off ``frozen`` (placement), runs 010 and 011
 
+Review of release 2.0
+---------------------
+
+The plan for release 2.0, the rated load with every event a packet, was
+reviewed against the requirements in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The ``workload`` run's sustained window lasted 4,000 cycles and ended
+       before the first periodic sync beat, and drove 16 warps per SM, so
+       the throughput figures passed on 1.1 and would pass on any design
+       whose root never idles in that window.
+     - serious
+     - The window drives all 64 warps per SM, one indirect event per SM per
+       cycle at 22 to 24 bits, at ``SYNC_INTERVAL`` 64 (the smallest that
+       the specification states for the rated load), and holds at least
+       eight sync beats. The bench prints ``FIGURE window_sync_beats`` and
+       fails on any drop in the window.
+     - ``workload`` with the goal ``bench_window_sync_beats``, run 013. The
+       same window drops packets on 1.1 at depths 2, 4 and 8, run 012.
+   * - G2
+     - Only ``QUEUE_DEPTH`` - 1 entries absorb root idle cycles, because the
+       head entry is always occupied at this load, and a sync beat idled the
+       root three cycles. A node that takes two entries per queue per cycle
+       still drops at depth 2 and lengthens a late path into the queues'
+       ready.
+     - serious
+     - Short packets join the last entry behind the head, decided from the
+       queue's count. The root takes a group in the sync beat's cycle and
+       finds the interval at the beat that reaches it. The specification
+       derives the longest stall (six cycles) and shows that one entry of
+       six packets covers it at depth 2 (Packing tree).
+     - project regression ``make regress``: the window at the reset
+       interval for ``QUEUE_DEPTH`` + 1 intervals at depths 2, 4 and 8,
+       run 013
+   * - G3
+     - The fix costs about 4,000 to 5,000 cells at the frozen outline, which
+       1.0 filled to 53.9%, so 2.0 would miss the utilization target.
+     - serious
+     - ``QUEUE_DEPTH`` is set again to 2, whose synthesis (51,528 cells)
+       comes nearest 50,000 and fills the outline to 53.28% at the
+       floorplan.
+     - synthesis at depths 2 to 5 and the floorplan check, runs 013 and 014
+   * - G4
+     - The bench drove 16 warps per SM while its resync bound counted 256
+       full packets, so the bound was four times loose. With all 64 warps at
+       the bench's timestamp step, packets averaged about 26 bits, outside
+       the envelope.
+     - serious
+     - The ``overflow`` run's bounds follow from the warps it drives and
+       from the FIFO draining below 64 beats, and it requires no drop in the
+       10,000 cycles after. The rated window raises the timestamp step to
+       keep packets at 22 to 24 bits. Every run also runs at 30 seeds
+       beyond sign-off's.
+     - ``overflow``; ``make regress``, run 013
+   * - G5
+     - CI and ``make signoff`` built the ECO by applying patches to ``rtl/``
+       and ``tb/`` and checked 1.0's routed DEF by hash, so any change of
+       the RTL or the bench broke them.
+     - serious
+     - ``DROPPED`` moved into the RTL, model and bench in the landing of the
+       fix, and the ECO's configuration, patches and targets left CI and
+       ``make signoff`` then. Releases 1.0 and 1.1 are rebuilt from their
+       tags, and the locked ECO limits file stays.
+     - CI at each landing; ``make signoff`` judges ``wte`` alone, run 014
+
 Findings during implementation
 ------------------------------
 

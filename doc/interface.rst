@@ -265,7 +265,8 @@ Registers
      - 15:0
      - RW
      - 0x1000
-     - beats between periodic sync beats, 0 for none
+     - beats between periodic sync beats, 0 for none. The rated load
+       holds at 64 or more.
    * - 0x02C
      - ``COUNTER_CLEAR``
      - 0
@@ -289,7 +290,8 @@ Registers
      - 31:0, 15:0
      - RO
      - 0
-     - packets written into SM n's queue, markers not included
+     - packets written into SM n's queue, markers not included. A packet
+       that joins an entry counts as one.
    * - 0x110 + 0x20 n
      - ``SMn_DROPS_LO``, ``_HI`` (+4)
      - 31:0, 15:0

@@ -243,6 +243,21 @@ equal to 0x4 (type 0x4 in nibble 0, all other bits zero). Every other beat has
   takes at most 160 nibbles in a cycle, so at most 191 nibbles are waiting and
   at most ``SYNC_INTERVAL`` + 6 beats stand between two sync beats.
 
+The root finds the interval at the end of the beat that reaches it and takes
+nothing more until the sync beat. It takes its next group in the sync beat's
+own cycle, because the accumulator is empty then and the group follows the
+sync beat. A periodic sync beat therefore costs the root at most the beats it
+still holds (five full beats and a padded one), and one padded beat when it
+holds less than a beat.
+
+The rated load holds with ``SYNC_INTERVAL`` at 64 or more. Between two
+periodic sync beats the link carries at least ``SYNC_INTERVAL`` beats of
+packets, the last one padded, and the sync beat. At 64 the padded nibbles and
+the sync beat take at most 63 of every 2,080 nibbles (3.0%), and the rated
+load takes 93.75% of the link, so 3.2% is left over. At 30 or less they
+would take more than the 6.25% that the rated load leaves. The reset value of
+4096 costs 0.05% of the link.
+
 A partly filled beat is padded with zero nibbles and written before a sync
 beat, after 16 core cycles without a new packet, and at the end of a flush. A
 decoder discards a partial packet when a sync beat arrives and starts a new
@@ -252,8 +267,23 @@ sync beat.
 Overflow and resync
 -------------------
 
-Each SM has a packet queue of ``QUEUE_DEPTH`` entries (planned 4, accepted 2
-to 8), one packet per entry. A packet is dropped only at its queue:
+Each SM has a packet queue of ``QUEUE_DEPTH`` entries (2 in release 2.0,
+accepted 2 to 8). An entry holds up to 40 nibbles: one packet, or several
+packets back to back. An arriving packet joins the last written entry when
+all of the following hold, and otherwise it needs an entry of its own:
+
+- the queue holds two entries or more, so that the last entry is not the
+  head,
+- no overflow marker is waiting,
+- the entry and the packet together are 40 nibbles or less,
+- for a full packet, the output FIFO holds fewer than 64 beats and the queue
+  keeps a free entry.
+
+The choice rests on the queue's count at the start of the cycle and never on
+whether the tree takes the head in that cycle, so it adds nothing to the
+tree's ready path. The head can leave in the same cycle, and the entry that
+the packet joined becomes the head. A packet that needs an entry of its own
+is dropped only at its queue:
 
 - when the queue has no free entry, counting an entry that the tree takes in
   the same cycle as free,
@@ -279,7 +309,7 @@ packet. A dropped full packet leaves its warp unsynced. A warp that sends in
 every cycle therefore loses at most the packets in flight behind the first
 drop and then resyncs with one full packet.
 
-Release 1.1 adds ``STATUS.DROPPED``. Bit 4+n is the OR of the 48 bits of
+``STATUS.DROPPED`` (added in release 1.1) gives bit 4+n as the OR of the 48 bits of
 ``SMn_DROPS``, so debug software learns in one read whether any SM has lost
 packets since the counters were last cleared, where it read eight words
 before. The flag holds no state. It clears exactly as the counter does, by a
@@ -294,11 +324,9 @@ while the link is down. Packets of one SM stay in order, and the marker stands
 between the last packet before the drops and the first one after them.
 
 Full packets are admitted only while the output FIFO holds fewer than 64
-beats and the queue keeps a free entry after them. At the rated load every
-event sends a packet and the tree takes at most one per cycle from each
-queue, so a queue drains only through drops. A full packet that filled the
-queue, or a root stalled by a burst of full packets, would cost a synced warp
-its next delta, and the resync would feed itself. Delta packets of synced
+beats and the queue keeps a free entry after them. A full packet that filled
+the queue, or a root stalled by a burst of full packets, would cost a synced
+warp its next delta, and the resync would feed itself. Delta packets of synced
 warps therefore keep their bandwidth while the unsynced warps resynchronize,
 and the set of unsynced warps shrinks whenever the packets average less than
 the link. A rule that waits for an empty queue would leave some warps
@@ -311,12 +339,41 @@ Packing tree
 ------------
 
 The packet queues of SM0 and SM1 feed node 01, those of SM2 and SM3 feed node
-23, and both nodes feed the root. A node takes up to one packet from each
-input per cycle and passes them on as one group, in round-robin order when
-both inputs have a packet. The root takes both groups in one cycle when its
-accumulator has room, appends them, and writes at most one beat per core
-cycle into the output FIFO. The tree therefore sustains four packets per core
-cycle. The order of packets of different SMs is free.
+23, and both nodes feed the root. A node takes up to one entry from each
+input per cycle and passes them on as one group of up to 80 nibbles, in
+round-robin order when both inputs have an entry. The root takes both groups
+in one cycle when its accumulator has room, appends them, and writes at most
+one beat per core cycle into the output FIFO. The order of packets of one SM
+is kept, and the order of packets of different SMs is free.
+
+At the rated load each SM sends one packet of 24 bits (six nibbles) per core
+cycle, and a queue gains a packet in every cycle in which the root takes
+nothing. The root takes a group whenever its fill is below 32 nibbles, or
+below 64 while the FIFO has room, and takes nothing otherwise:
+
+- after it takes a group its fill is at most 31 + 160 = 191 nibbles, and it
+  falls below 64 after at most four beats,
+- at a periodic sync beat it writes at most five full beats and a padded one
+  and takes its next group with the sync beat (see Stream and beats),
+- at the sync beat of a capture start it also writes what it holds first.
+
+The longest stall of a root that the link keeps up with is therefore six
+cycles. A queue that holds only its head when a stall begins puts the first
+packet of the stall into a new entry and appends the next ones to it, and
+every later entry is filled the same way. The ``QUEUE_DEPTH`` - 1 entries
+behind the head hold six packets of 24 bits each (36 of 40 nibbles), so at
+depth 2 they take the six packets of the longest stall. When the root takes
+again it takes a whole entry, so the queue drains faster than it fills. The
+tree can move up to one entry of six such packets per queue per cycle, 24
+packets per cycle against the four that arrive, and the root's beat is the
+narrower point: 32 nibbles per cycle, 1.33 times the rated load's 24, and the
+link's 25.6 nibbles per cycle on average, 1.07 times. The FIFO's 128 beats
+take up the link's shortfall against the root. The rated load's throughput is
+therefore the same at every accepted depth.
+
+Release 1.1, with one packet per entry, lost an entry in every root stall for
+good, since a queue then gains a packet in each cycle that the root idles and
+drains only through drops.
 
 Output FIFO and AXI4-Stream master
 ----------------------------------
@@ -354,8 +411,9 @@ SM's queue has room for that packet and for every walk packet still in the
 pipeline, so a flush never drops a packet. When every lane's walk is done and
 the queues, nodes and root are empty, the root pads and writes the last beat
 and ``STATUS.FLUSH_DONE`` is set. With atoms pending in most warps, a flush
-takes about 115 core cycles at a queue depth of 4 (about 70 at a depth of 8)
-when the stream is not stalled, because the walk waits for queue entries. A
+takes about 235 core cycles at a queue depth of 2 (about 130 at 4 and 80 at
+8) when the stream is not stalled, because the walk issues a read only for a
+free entry. A
 capture start written during a walk takes effect one or two core cycles after
 the last lane's walk ends. Which of the two is free, and every walk packet of
 an SM is queued ahead of that SM's first event packet of the new capture.
@@ -983,7 +1041,8 @@ stage has to settle.
 Release 1.1 ECO
 ---------------
 
-Release 1.1 adds ``STATUS.DROPPED`` (see Overflow and resync) to the routed
+This section describes how release 1.1 was built. It is rebuilt from its tag,
+and release 2.0 carries ``STATUS.DROPPED`` in its RTL. Release 1.1 adds ``STATUS.DROPPED`` (see Overflow and resync) to the routed
 1.0 layout as a functional ECO. The 1.0 RTL, bench, constraints and layout
 scripts stay as they are, and make still builds the 1.0 database from them.
 The RTL, reference model and bench change only as patches in ``eco/``,
@@ -1026,3 +1085,61 @@ the register block at the left edge, so the new wires are short. The new
 paths run from ``core_clk`` to ``cfg_clk``, timed as one core cycle like the
 counter reads. The scan chains, clock trees and every 1.0 cell keep their
 places.
+
+Release 2.0
+-----------
+
+Release 2.0 is implemented again from RTL, and the RTL freeze is lifted for
+this change alone. Its reason is the rated load with every event a packet,
+which release 1.1 does not hold. With one packet per entry a queue loses an
+entry in every cycle in which the root takes nothing, and the root idled three
+cycles at every periodic sync beat. The bench's ``overflow`` run failed on
+1.1 at 20 of 30 seeds beyond sign-off's, and the rated window with periodic
+sync beats drops packets on 1.1 at every accepted depth (run record Trace of
+the rated load on 1.1).
+
+Release 2.0 changes the queue and the root as described in Overflow and
+resync, Packing tree and Stream and beats. ``STATUS.DROPPED`` moves from the
+1.1 patch into the RTL unchanged. The outline, pin script and order, macro
+places and power grid are those of 1.1, so the abstract seen by the chip is
+the same.
+
+The queue depth was set again to the accepted depth whose synthesis comes
+nearest 50,000 instances and whose utilization at the frozen outline stays
+within a point of 54%. Each run synthesized the release 2.0 RTL with the
+functional constraints and ``QUEUE_DEPTH`` set in the environment, and the
+utilization is the floorplan stage's figure after taps with the scan swap.
+
+.. list-table:: Queue depth of release 2.0
+   :header-rows: 1
+
+   * - ``QUEUE_DEPTH``
+     - Cells
+     - Registers
+     - Area (um2)
+     - Utilization at the floorplan
+   * - 2
+     - 51,528
+     - 10,683
+     - 9,682.7
+     - 53.28%
+   * - 3
+     - 53,569
+     - 11,347
+     - 10,053.9
+     - 55.39%
+   * - 4
+     - 56,172
+     - 12,011
+     - 10,453.5
+     - 57.64%
+   * - 5
+     - 58,361
+     - 12,675
+     - 10,821.0
+     - 59.73%
+
+Depth 2 is chosen. A step of one entry in all four queues costs 2,000 to
+2,600 cells, against about 1,300 in 1.0, because each entry now has its
+append path. Release 1.0 had 48,888 cells and 53.9% at depth 4.
+

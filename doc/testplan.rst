@@ -79,8 +79,10 @@ Every run also checks the following:
   domain's reset, and that ``smN_ev_ready`` is high outside it,
 - that ``m_axis_tvalid`` is low in trace reset and in the first cycle after it,
 - in the four-state simulator, that no control output is unknown after reset,
+- that a pad nibble is followed only by pads up to the end of its beat,
 - the reference model's own encoding of the specification's two packet
-  examples, and 400 random packets through the encoder and the decoder.
+  examples, 400 random packets through the encoder and the decoder, and a
+  beat with a pad ahead of a packet, which the decoder must reject.
 
 Each run has a watchdog of 400 us of simulated time.
 
@@ -96,11 +98,22 @@ source, so a run repeats exactly in any simulator.
    * - Run
      - Covers
    * - ``workload``
-     - Sustained window of 4000 core cycles at four events per core cycle,
-       after every warp is synced. Packets average 22 to 24 bits and none is
-       dropped. An overload window of mask changes on every event then checks
-       one beat per trace cycle, with drops checked against markers and
-       counters. Prints the throughput figures and the simulated cycles.
+     - Sustained window at the rated load with every event a packet. Every
+       SM sends one indirect event in every core cycle, spread over all 64
+       of its warps, which full packets have synced before the window, so
+       every event in it sends a delta packet. ``SYNC_INTERVAL`` is 64, the
+       smallest at which the specification holds the rated load, and the
+       timestamp advances one tick every 12 core cycles so that packets
+       average 22 to 24 bits. The window is long enough for 41 intervals at
+       22 bits per packet (3,876 cycles), and the stream between its first
+       and last packet must hold at least 40 sync beats. A drop, a lost
+       packet or an overflow marker in the window fails the run, and
+       ``STATUS`` is read every 250 cycles. An overload window of mask
+       changes on every event then checks one beat per trace cycle, with
+       drops checked against markers and counters. Prints the throughput
+       figures over the window, its sync beats (``window_sync_beats``) and
+       the simulated cycles (design review G1). ``+window_interval=N`` and
+       ``+window_syncs=N`` set the interval and the sync beats.
    * - ``reset_core``
      - Core reset alone in mid-traffic with ``m_axis_tready`` low. The offered
        beat stays, the next beat is a sync beat, and an event is offered in
@@ -114,7 +127,9 @@ source, so a run repeats exactly in any simulator.
        counters cleared, the trace reset is then held while two warps per SM
        return four times, ten cycles apart. The FIFO is empty and the queues
        are free, so none of these packets is a refusal. ``SMn_DROPS`` and the
-       markers' total after the resync must both be exactly 8 per SM.
+       markers' total after the resync must both be exactly 8 per SM. Before
+       that, a trace reset is held for the ``STATUS`` reads in the cycle of
+       a drop (see Drop flags).
    * - ``reset_cfg``
      - Cfg reset alone in mid-traffic with a read held on the port through
        the reset. Registers return to their reset values, the capture stops,
@@ -124,14 +139,11 @@ source, so a run repeats exactly in any simulator.
        the reset is not taken for a second clear. A ``COUNTER_CLEAR`` after
        the reset must bring every counter to zero.
    * - ``overflow``
-     - Capture start at rated load with every warp unsynced, which must reach
-       zero drops within 5,600 cycles. Syncing 256 warps takes 256 full
-       packets of 112 bits, and the rated load leaves 6.4 bits per core cycle
-       for them, which gives 4,480 cycles. A quarter more covers the polling
-       of the drop counters. A 2 us stall of the stream at full load, which
-       must stop dropping within the same bound, then a window with zero
-       drops (design review R2). One SM at one packet per cycle after a short
-       stall, which must stop dropping within 2,000 cycles. Then the stalled
+     - Capture start at rated load with all 16 warps of every SM unsynced, a
+       2 us stall of the stream at full load, and one SM at one packet per
+       cycle after a short stall. After each, drops must stop within the
+       resync bound below and none may follow for 10,000 cycles, with
+       ``STATUS`` read every 1,000 cycles (design review R2, G4). Then the stalled
        FIFO is filled to 68 to 110 beats by returns of synced warps and 8
        warps per SM that never sent are given one event each, four cycles
        apart with the queues empty, so that FIFO room is the only reason to
@@ -143,22 +155,36 @@ source, so a run repeats exactly in any simulator.
      - Flush while all four SMs send at full rate, a flush with nothing
        pending, and a capture start written during a walk (design review R5).
        A flush with two atoms pending in each of the 256 warps and the stream
-       running, which must set ``FLUSH_DONE`` within 155 core cycles of the
-       write response (about 115 at a queue depth of 4, and a third more for
-       the polling), printed as ``FIGURE flush_cycles``. Every
-       warp of every SM with 15 pending atoms and the stream stalled. The
-       warps are synced first with the stream running, and their packets
+       running, which must set ``FLUSH_DONE`` within 315 core cycles of the
+       write response (about 235 at a queue depth of 2, the slowest accepted,
+       and a third more for the polling), printed as ``FIGURE flush_cycles``.
+       Every warp of every SM with 15 pending atoms and the stream stalled.
+       The warps are synced first with the stream running, and their packets
        must arrive, because a full packet would be refused once the FIFO is
-       half full. The stalled FIFO is then filled past 50 beats by returns,
-       so that the walk's 256 packets of at least 40 bits cannot fit, and the
-       atoms are built. ``FLUSH_DONE`` must stay low for 600 cycles. Once the
+       half full. The stalled FIFO is then filled to 110 beats by returns and
+       the atoms are built. The walk's 256 packets of at least 40 bits (80
+       beats) then cannot fit in the FIFO's remaining room and what the
+       queues and the tree hold at a queue depth of 8 (32 entries of 40
+       nibbles, a group of 80 nibbles in each node and 191 nibbles in the
+       root, 51 beats). ``FLUSH_DONE`` must stay low for 600 cycles. Once the
        stream runs again all 256 walk packets arrive, none is dropped, and
-       at most a FIFO's worth of beats follow ``FLUSH_DONE``. Last, a capture
-       start is written while a walk of 256 warps with atoms is held up by a
-       stalled FIFO filled to about 96 beats. ``CTRL`` reads 1 at once. Events
+       at most a FIFO's worth of beats follow ``FLUSH_DONE``. Next, a capture
+       start is written while a walk of 256 warps with 15 atoms each is held
+       up in the same way. ``CTRL`` reads 1 at once. Events
        offered for 300 cycles must be rejected and not counted, ``STATUS``
        must show the flush busy and the capture stopped, and once the stream
-       runs all 256 walk packets arrive before the capture starts.
+       runs all 256 walk packets arrive before the capture starts. Two more
+       walks then cover warps with pending atoms that are no longer recent.
+       Their walk packets are full packets with atoms of at least 29
+       nibbles, so no two of them share a queue entry. The stalled FIFO is
+       filled to at least 120 and 116 beats, below the 130 that it holds with
+       the stream registers, and two SMs, one on each node, have no atoms in
+       their first 32 warps (SM1 and SM3 in the first walk, SM0 and SM2 in
+       the second). The other two SMs' walk packets stop the tree while these
+       read their empty warps, so their first walk packets meet an empty
+       queue that the tree no longer takes from, and a read issued beyond its
+       room would drop a packet. Every walk packet must arrive as a full
+       packet, and ``SMn_DROPS`` must not move.
    * - ``flush_reset``
      - Flush after a core reset with half the warps active, so that the walk
        meets warps whose state words were never written (design review R6).
@@ -197,13 +223,24 @@ source, so a run repeats exactly in any simulator.
        ``bready`` and ``rready``, counter ``_LO`` and ``_HI`` while counting,
        and ``COUNTER_CLEAR``.
 
-Drop flags of release 1.1
--------------------------
+The ``overflow`` run's resync bound follows from the warps that it drives.
+Full packets are refused while the FIFO holds 64 beats or more, so after a
+stall the FIFO first drains from at most 130 beats (the FIFO and the two
+stream registers) to 63, which takes 84 core cycles at 0.8 beats per cycle.
+Each warp driven then needs one full packet of 112 bits. The link carries
+102.4 bits per core cycle and each SM driven sends at most 24 bits of deltas
+per cycle, so four SMs leave 6.4 bits for the full packets and one SM leaves
+78.4. A warp's next event comes within two rounds of the generator (twice the
+warps per SM), and two polls of the drop counters must agree, each 200 cycles
+and nine reads of about six cycles. With 16 warps on each of four SMs the
+bound is 1,744 cycles, and with 16 warps on one SM 646 cycles.
 
-Release 1.1 adds ``STATUS.DROPPED``. Its bench and model are the 1.0 files
-with ``eco/bench.patch`` applied, which ``make eco-source`` does for the
-patched copy. Each ``STATUS`` read compares bits 7:4 with the model wherever
-the model knows the flag, and bits 3:0 are checked as before.
+Drop flags
+----------
+
+``STATUS.DROPPED`` (bits 7:4) is checked in every run. Each ``STATUS`` read
+compares bits 7:4 with the model wherever the model knows the flag, and bits
+3:0 are checked as before.
 
 The model follows each SM's drop counter from its last clear, which is the
 write response of ``COUNTER_CLEAR`` or the end of a core reset. The flag is
@@ -215,9 +252,14 @@ none is still owed. Events taken up to eight core cycles ahead of a
 ``COUNTER_CLEAR`` write count as taken after it, because they may still be in
 the lanes when it lands. A read of zero at a quiet point also makes the flag 0
 until a packet of the SM is lost or owed. Where none of this holds, and while a
-clear is in flight, the bit is not judged. A passing run prints how many flags
-it checked. ``check_counters`` reads ``STATUS`` after the counters, so all four
-flags are checked at each quiet point of a run.
+clear is in flight, the bit is not judged. A flag that reads 1 is also held to
+the counter: a read of that SM's ``SMn_DROPS`` asked after it and before the
+next clear must not return zero. A passing run prints how many flags it
+checked. ``check_counters`` reads ``STATUS`` after the counters, so all four
+flags are checked at each quiet point of a run. Reads in mid-traffic are
+judged by the same rules: every 250 cycles of the ``workload`` window, and in
+the ``overflow`` run at every poll of the drop counters and every 1,000 cycles
+of its windows without drops.
 
 The runs below set and clear the flags on purpose. Patterns are bits 7:4, so
 0110 means SM2 and SM1.
@@ -240,9 +282,10 @@ The runs below set and clear the flags on purpose. Patterns are bits 7:4, so
        first ``STATUS`` read after it, which follows the read held through the
        reset. The ``COUNTER_CLEAR`` after the reset brings them to 0000.
    * - ``reset_trace``
-     - The flags read 0 while the trace reset is held with no drop since the
-       clear, and 1111 after the eight link-down drops per SM. A trace reset
-       with no traffic then leaves 1111.
+     - ``STATUS`` reads in the cycle of a drop, described below. The flags
+       read 0 while the trace reset is held with no drop since the clear, and
+       1111 after the eight link-down drops per SM. A trace reset with no
+       traffic then leaves 1111.
    * - ``axil``
      - Three ``STATUS`` reads beside a ``COUNTER_CLEAR`` write, each after
        drops on a different set of SMs. The read is offered with the write,
@@ -252,19 +295,67 @@ The runs below set and clear the flags on purpose. Patterns are bits 7:4, so
        before that edge must return the flags from before the clear, a later
        one 0000.
 
-``make eco-bench-unpatched`` shows that these checks fail on the 1.0 RTL,
-whose bits 7:4 read 0. It copies the 1.0 RTL and bench to
-``build/eco1/unpatched``, applies only the bench patch, builds the bench in
-two states with the simulator, and runs ``reset_core``, ``reset_trace``,
-``reset_cfg``, ``overflow`` and ``axil`` with their plusargs from
-``design.json``. Each run must fail, and each error that the run counts must
-be one of its printed ``STATUS.DROPPED reads`` lines. A run that passes,
-fails on another check, or ends without its error count fails the target.
+A ``STATUS`` read in the cycle of a drop is made while a trace reset is held,
+because every packet is then dropped a fixed number of cycles after its event.
+Each trial clears the counters and takes one event on every SM, and a read's
+address is taken at a fixed cfg edge. The bench records the cycle of the event
+and of the read's address. In 20 rounds the event moves one core cycle later
+each time, and each round runs one trial that reads ``STATUS`` and four that
+read ``SMn_DROPS_LO``, with the same distance between event and read. The
+checks are these:
 
-Two cases of the interface specification are not judged. A ``STATUS`` read
-in the cycle of a drop is left open, because the bench does not know the
-cycle at which a drop is counted. A counter that wraps to exactly zero after
-2^48 drops would take far longer than any run.
+- bit 4+n of ``STATUS`` is 1 exactly when ``SMn_DROPS_LO`` is not zero at the
+  same distance,
+- a flag that read 0 never reads 1 for a later event,
+- the ``STATUS`` read that follows each trial shows all four flags,
+- the rounds give both 1 and 0 for every SM, so that in one round the drop is
+  counted at the edge that loads the read data, and the bench prints that
+  distance.
+
+A counter that wraps to exactly zero after 2^48 drops is not judged, because
+it would take far longer than any run.
+
+Regression
+----------
+
+``make regress`` runs every run of ``design.json`` at the 30 seeds above the
+highest that ``design.json`` uses (13 to 42), and the ``workload`` window at
+the reset ``SYNC_INTERVAL`` of 4096 for ``QUEUE_DEPTH`` + 1 intervals
+(``+window_interval=4096 +window_syncs=N``, run ``window4096``) at the same
+seeds. Each run is made at queue depths 2, 4 and 8. The bench sets no
+parameter, so each depth is a copy of the RTL with ``QUEUE_DEPTH`` changed in
+the top, built in two states with the simulator. A run passes when its log
+holds ``BENCH PASS`` and no ``BENCH FAIL`` and it exits with status 0. A crash,
+or a run still going after ``REGRESS_TIMEOUT``, fails. Every run gives one
+line with its name, seed, depth, verdict and first ``BENCH FAIL`` line, on
+the terminal and in ``summary.txt``. The failures and the count follow, and
+the target fails on any failure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Meaning
+   * - ``REGRESS_DIR``
+     - ``build/regress``
+     - RTL copies, builds, logs and ``summary.txt``
+   * - ``REGRESS_RTL``
+     - the repository root
+     - directory that holds the RTL files at their paths in ``design.json``,
+       so that another copy of the RTL takes the same runs
+   * - ``REGRESS_JOBS``
+     - 8
+     - runs at a time
+   * - ``REGRESS_SEEDS``
+     - 30
+     - seeds for each run and depth
+   * - ``REGRESS_DEPTHS``
+     - 2 4 8
+     - queue depths
+   * - ``REGRESS_TIMEOUT``
+     - 600
+     - seconds after which a run is stopped
 
 Unit bench of the register block
 --------------------------------
@@ -307,3 +398,7 @@ choice.
   from the age vectors at the flush write.
 - At most 15 atoms can be pending, since the sixteenth sends an atom packet.
   The flush case with every warp full of atoms therefore uses 15.
+- Packets are written back to back, and a beat is padded only at its end in
+  the cases that the specification lists (Stream and beats). A pad between
+  two packets of one beat is therefore an error, although a decoder would
+  skip it.

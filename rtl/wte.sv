@@ -1,5 +1,5 @@
 module wte #(
-  parameter int QUEUE_DEPTH = 4
+  parameter int QUEUE_DEPTH = 2
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -135,6 +135,7 @@ module wte #(
   logic link_down;
   logic [3:0] counter_select;
   logic [47:0] counter_value;
+  logic [3:0] dropped;
 
   // lanes
   logic [3:0] walk_busy;
@@ -623,7 +624,8 @@ module wte #(
     .root_empty     (root_empty),
     .link_down      (link_down),
     .counter_select (counter_select),
-    .counter_value  (counter_value)
+    .counter_value  (counter_value),
+    .dropped        (dropped)
   );
 
   wte_counters u_counters (
@@ -635,7 +637,8 @@ module wte #(
     .drop_pulse    (drop_pulse),
     .beat_written  (beat_written),
     .read_select   (counter_select),
-    .read_value    (counter_value)
+    .read_value    (counter_value),
+    .dropped       (dropped)
   );
 
   assign scan_out = '0;

@@ -7,7 +7,8 @@ module wte_counters (
   input  logic [3:0]  drop_pulse,
   input  logic        beat_written,
   input  logic [3:0]  read_select,
-  output logic [47:0] read_value
+  output logic [47:0] read_value,
+  output logic [3:0]  dropped
 );
 
   logic [47:0] beats_q;
@@ -31,6 +32,13 @@ module wte_counters (
         packets_q[sm] <= packets_q[sm] + 48'(enq_pulse[sm]);
         drops_q[sm] <= drops_q[sm] + 48'(drop_pulse[sm]);
       end
+    end
+  end
+
+  // drop flags, added in release 1.1: a flag is set while its drop counter is not zero
+  always_comb begin
+    for (int sm = 0; sm < 4; sm++) begin
+      dropped[sm] = |drops_q[sm];
     end
   end
 

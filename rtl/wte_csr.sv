@@ -41,7 +41,8 @@ module wte_csr (
   input  logic        root_empty,
   input  logic        link_down,
   output logic [3:0]  counter_select,
-  input  logic [47:0] counter_value
+  input  logic [47:0] counter_value,
+  input  logic [3:0]  dropped
 );
 
   localparam logic [31:0] BLOCK_ID = 32'h5754_4501;
@@ -457,7 +458,7 @@ module wte_csr (
     case (ar_word_q)
       WORD_ID: read_data = BLOCK_ID;
       WORD_CTRL: read_data = {29'b0, addr_filter_q, 1'b0, enable_q};
-      WORD_STATUS: read_data = {28'b0, link_up_q, flush_done_q, flush_state_q != FLUSH_IDLE, capturing_q};
+      WORD_STATUS: read_data = {24'b0, dropped, link_up_q, flush_done_q, flush_state_q != FLUSH_IDLE, capturing_q};
       WORD_SM_ENABLE: read_data = {28'b0, sm_enable_q};
       WORD_WARP_MASK_LO: read_data = warp_mask_q[31:0];
       WORD_WARP_MASK_HI: read_data = warp_mask_q[63:32];

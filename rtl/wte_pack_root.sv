@@ -55,8 +55,10 @@ module wte_pack_root (
   logic         sync_beat;
   logic         emit;
   logic         sync_pending;
-  logic         interval_hit;
+  logic         sync_taking;
+  logic         interval_reached;
   logic [15:0]  beat_count;
+  logic [15:0]  beat_count_next;
   logic [4:0]   idle_count;
 
   assign clear = !rst_n || link_down;
@@ -109,10 +111,11 @@ module wte_pack_root (
   assign wr_last = sync_beat;
 
   // accumulator append
-  // nothing is taken in the cycle that reaches the interval, since sync_pending is set only at its
-  // end and a group taken then could put a seventh beat ahead of the sync beat
+  // A group is taken in the sync beat's own cycle, since the accumulator is empty then and the
+  // sync beat is a constant, so the group follows it.
   assign room = fill < 8'd32 || (fill < 8'd64 && wr_ready);
-  assign accept = merge_valid && room && !sync_pending && !sync_request && !interval_hit && !clear;
+  assign sync_taking = sync_beat && wr_ready;
+  assign accept = merge_valid && room && (!sync_pending || sync_taking) && !sync_request && !clear;
 
   always_comb begin
     if (clear) begin
@@ -157,15 +160,25 @@ module wte_pack_root (
   end
 
   // sync beats
-  assign interval_hit = sync_interval != 16'd0 && beat_count >= sync_interval;
+  // The interval is found from the count after this cycle's beat, so sync_pending is set at the
+  // end of the beat that reaches it, and no cycle is lost to the comparison.
+  always_comb begin
+    if (emit && sync_beat) begin
+      beat_count_next = 16'd0;
+    end else if (emit && beat_count != 16'hffff) begin
+      beat_count_next = beat_count + 16'd1;
+    end else begin
+      beat_count_next = beat_count;
+    end
+  end
+
+  assign interval_reached = sync_interval != 16'd0 && beat_count_next >= sync_interval;
 
   always_ff @(posedge clk) begin
     if (clear) begin
       beat_count <= 16'd0;
-    end else if (emit && sync_beat) begin
-      beat_count <= 16'd0;
-    end else if (emit && beat_count != 16'hffff) begin
-      beat_count <= beat_count + 16'd1;
+    end else begin
+      beat_count <= beat_count_next;
     end
   end
 
@@ -175,7 +188,7 @@ module wte_pack_root (
     end else if (emit && sync_beat) begin
       sync_pending <= sync_request;
     end else begin
-      sync_pending <= sync_pending || sync_request || interval_hit;
+      sync_pending <= sync_pending || sync_request || interval_reached;
     end
   end
 

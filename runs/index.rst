@@ -122,6 +122,15 @@ give the cause and fix of each run that decided something.
      - 0
      - 0 judged
      - 8,923
+   * - 12, rated load on 1.1
+     - 99e273f (tag ``v1.1`` in a copy)
+     - bench traces of ``overflow`` and of the rated window, no layout
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------
@@ -140,3 +149,4 @@ Records
    009-release-1.0
    010-eco-drop-flags
    011-release-1.1
+   012-rated-load-on-1.1

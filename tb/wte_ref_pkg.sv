@@ -378,8 +378,10 @@ package wte_ref_pkg;
     int        sync_beats;
     int        pads;
     int        partial_discards;
+    bit        pad_rule;
 
     local bit        busy;
+    local bit        padded;
     local bit        lost;
     local packet_t   current;
     local field_e    fields[$];
@@ -392,7 +394,9 @@ package wte_ref_pkg;
       sync_beats = 0;
       pads = 0;
       partial_discards = 0;
+      pad_rule = 1;
       busy = 0;
+      padded = 0;
       lost = 0;
     endfunction
 
@@ -535,8 +539,12 @@ package wte_ref_pkg;
       if (!busy) begin
         if (n == 4'h0) begin
           pads++;
+          padded = 1;
           return;
         end
+        // packets are written back to back and a beat is padded only at its end
+        if (padded && pad_rule)
+          errors.push_back($sformatf("packet type %h after a pad in beat %0d", n, beats));
         start(n);
         return;
       end
@@ -600,6 +608,7 @@ package wte_ref_pkg;
       end
       if (lost)
         return 0;
+      padded = 0;
       for (int j = 0; j < 32; j++)
         push_nibble(data[4 * j +: 4]);
       return 0;
@@ -651,6 +660,26 @@ package wte_ref_pkg;
     longint        window_bits;
     longint        window_lost;
 
+    // sync beats and markers in the stream between the window's first and
+    // last packet
+    bit            window_begun;
+    longint        window_sync_beats;
+    longint        window_markers;
+    longint        sync_beats_since_begun;
+    longint        markers_since_begun;
+
+    // what the model knows of STATUS.DROPPED since the last counter clear
+    longint        clear_from;
+    longint        clear_after;
+    bit            drop_sure[4];
+    bit            drop_read[4];
+    bit            zero_read[4];
+    longint        zero_read_lost[4];
+    longint        lost_since_clear[4];
+    bit            asked_quiet[4];
+    longint        asked_lost[4];
+    longint        flag_set_answered[4];
+
     function new();
       decoder = new();
       for (int s = 0; s < 4; s++) begin
@@ -661,6 +690,14 @@ package wte_ref_pkg;
         lost_low[s] = 0;
         lost_full_high[s] = 0;
         lost_delta_sure[s] = 0;
+        drop_sure[s] = 0;
+        drop_read[s] = 0;
+        zero_read[s] = 0;
+        zero_read_lost[s] = 0;
+        lost_since_clear[s] = 0;
+        asked_quiet[s] = 0;
+        asked_lost[s] = 0;
+        flag_set_answered[s] = -1;
         last_seq[s] = -1;
         next_seq[s] = 0;
         for (int w = 0; w < 64; w++) begin
@@ -700,6 +737,13 @@ package wte_ref_pkg;
       window_packets = 0;
       window_bits = 0;
       window_lost = 0;
+      window_begun = 0;
+      window_sync_beats = 0;
+      window_markers = 0;
+      sync_beats_since_begun = 0;
+      markers_since_begun = 0;
+      clear_from = OPEN_REGION;
+      clear_after = OPEN_REGION;
     endfunction
 
     function void fail(string text);
@@ -793,10 +837,12 @@ package wte_ref_pkg;
       warp_state_t kept = start_state;
       warp_state_t cut;
       longint last = -1;
+      longint last_sure = -1;
       bit by_reset = 0;
       int low = 0;
       int high = 0;
       int full_high = 0;
+      int high_since_clear = 0;
       foreach (gap[i]) begin
         item_t it = gap[i];
         packet_t kept_packet;
@@ -810,6 +856,9 @@ package wte_ref_pkg;
           by_reset = lost_by_reset(s, w, it);
           low++;
           high++;
+          last_sure = it.cycle;
+          if (it.cycle >= clear_from)
+            high_since_clear++;
           if (is_full(kept_packet.ptype))
             full_high++;
           else if (!by_reset)
@@ -823,6 +872,9 @@ package wte_ref_pkg;
           if (cut_outcome != 0) begin
             low++;
             high++;
+            last_sure = it.cycle;
+            if (it.cycle >= clear_from)
+              high_since_clear++;
             if (is_full(cut_packet.ptype))
               full_high++;
             last = it.cycle;
@@ -832,11 +884,15 @@ package wte_ref_pkg;
           continue;
         end
         kept_outcome = model_step(kept, it, s, w, kept_packet);
-        if (kept_outcome != 0 && cut_outcome != 0)
+        if (kept_outcome != 0 && cut_outcome != 0) begin
           low++;
+          last_sure = it.cycle;
+        end
         if (kept_outcome != 0 || cut_outcome != 0) begin
           high++;
           last = it.cycle;
+          if (it.cycle >= clear_from)
+            high_since_clear++;
         end
         if ((kept_outcome != 0 && is_full(kept_packet.ptype)) || (cut_outcome != 0 && is_full(cut_packet.ptype)))
           full_high++;
@@ -849,6 +905,119 @@ package wte_ref_pkg;
         lost_low[s] += low;
       lost_packets[s] += high;
       lost_full_high[s] += full_high;
+      lost_since_clear[s] += high_since_clear;
+      // a sure drop counts into the cleared counter when its event came after
+      // the clear and after every reset's loss region
+      if (!by_reset && low > 0 && last_sure >= clear_after
+          && (regions.size() == 0 || last_sure > regions[$].stop))
+        drop_sure[s] = 1;
+    endfunction
+
+    // drop flags
+
+    // A COUNTER_CLEAR write or a core reset. Drops of events taken from cycle
+    // `from` on may count into the cleared counters, and every read asked from
+    // cycle `after` on sees the clear. Until end_clear the flags are unknown.
+    function void begin_clear(longint from);
+      clear_from = from;
+      clear_after = OPEN_REGION;
+      for (int s = 0; s < 4; s++) begin
+        drop_sure[s] = 0;
+        drop_read[s] = 0;
+        zero_read[s] = 0;
+        lost_since_clear[s] = 0;
+        flag_set_answered[s] = -1;
+      end
+    endfunction
+
+    function void end_clear(longint from, longint after);
+      clear_from = from;
+      clear_after = after;
+    endfunction
+
+    // True when an event of SM s taken in cycles from..to-1 may still send a
+    // packet that the stream has not shown. Events that send nothing by the
+    // model do not count, unless an earlier event of the warp sends a packet
+    // whose loss would change the warp's state.
+    function bit packets_owed(int s, longint from, longint to);
+      for (int w = 0; w < 64; w++) begin
+        warp_state_t st = state[s][w];
+        bit owed = 0;
+        foreach (items[s][w][i]) begin
+          item_t it = items[s][w][i];
+          packet_t p;
+          int outcome;
+          if (it.cycle >= to)
+            break;
+          outcome = model_step(st, it, s, w, p);
+          if (it.kind != ITEM_EVENT)
+            continue;
+          owed |= outcome != 0;
+          if (owed && it.cycle >= from)
+            return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    // A read of SMn_DROPS. A value above zero holds until the next clear. Zero
+    // holds while nothing is owed or lost, so the state is taken when the read
+    // is asked.
+    function void drops_asked(int s);
+      asked_quiet[s] = !packets_owed(s, 0, OPEN_REGION);
+      asked_lost[s] = lost_packets[s];
+    endfunction
+
+    function void drops_read(int s, longint value, longint asked);
+      if (asked < clear_after)
+        return;
+      if (value == 0 && flag_set_answered[s] >= 0 && asked >= flag_set_answered[s])
+        fail($sformatf("SM%0d_DROPS reads 0 at cycle %0d, after STATUS.DROPPED showed SM%0d's flag set by cycle %0d",
+                       s, asked, s, flag_set_answered[s]));
+      if (value != 0)
+        drop_read[s] = 1;
+      else if (asked_quiet[s]) begin
+        zero_read[s] = 1;
+        zero_read_lost[s] = asked_lost[s];
+      end
+    endfunction
+
+    // A set flag means a drop counter above zero, which only a clear brings
+    // back, so a later read of that counter must not give zero.
+    function void flags_read(bit [3:0] flags, longint asked, longint answered);
+      if (asked < clear_after)
+        return;
+      for (int s = 0; s < 4; s++)
+        if (flags[s] && flag_set_answered[s] < 0)
+          flag_set_answered[s] = answered;
+    endfunction
+
+    // flags known to be set when a STATUS read is asked
+    function bit [3:0] flags_set(longint asked);
+      bit [3:0] set = 0;
+      if (asked >= clear_after)
+        for (int s = 0; s < 4; s++)
+          set[s] = drop_sure[s] || drop_read[s];
+      return set;
+    endfunction
+
+    // STATUS.DROPPED for a read asked at cycle `asked` and answered at cycle
+    // `answered`: bit s of `known` is set where the model can tell bit s, and
+    // `value` gives it
+    function void dropped_flags(longint asked, longint answered, bit [3:0] set_at_ask,
+                                output bit [3:0] known, output bit [3:0] value);
+      known = set_at_ask;
+      value = set_at_ask;
+      if (asked < clear_after)
+        return;
+      for (int s = 0; s < 4; s++) begin
+        if (set_at_ask[s])
+          continue;
+        if (zero_read[s] && lost_packets[s] == zero_read_lost[s] && !packets_owed(s, 0, answered))
+          known[s] = 1;
+        else if (lost_since_clear[s] == 0 && !packets_owed(s, clear_from, answered))
+          known[s] = 1;
+      end
     endfunction
 
     function bit in_window(item_t it);
@@ -880,6 +1049,8 @@ package wte_ref_pkg;
       // a periodic sync beat may trail its interval by the six beats that the
       // root can still hold when the interval is reached
       if (last) begin
+        if (window_begun)
+          sync_beats_since_begun++;
         if (sync_interval > 0 && beats_since_sync > 0 && beats_since_sync < sync_interval - 1
             && now - sync_cause_cycle > SYNC_CAUSE_REACH)
           fail($sformatf("sync beat after %0d beats with no reset or capture start, interval %0d",
@@ -904,6 +1075,8 @@ package wte_ref_pkg;
     function void on_packet(packet_t p);
       if (p.ptype == 4'h1) begin
         markers[p.sm]++;
+        if (window_begun)
+          markers_since_begun++;
         marker_drops[p.sm] += p.count;
         if (p.count == 0)
           fail($sformatf("overflow marker of SM%0d with a zero count", p.sm));
@@ -1115,6 +1288,9 @@ package wte_ref_pkg;
       if (in_window(it)) begin
         window_packets++;
         window_bits += 4 * p.nibbles;
+        window_begun = 1;
+        window_sync_beats = sync_beats_since_begun;
+        window_markers = markers_since_begun;
       end
     endfunction
 
@@ -1294,7 +1470,22 @@ package wte_ref_pkg;
       failures++;
     end
 
+    // a pad may only end a beat
+    for (int k = 0; k < 2; k++) begin
+      stream_decoder strict = new();
+      bit [127:0] beat = 0;
+      beat[4 * k +: 24] = 24'h3d_2029;
+      void'(strict.push_beat(beat, 0));
+      if (strict.errors.size() != k || strict.packets.size() != 1) begin
+        $display("BENCH FAIL self test: %0d errors and %0d packets for a beat %032h", strict.errors.size(),
+                 strict.packets.size(), beat);
+        failures++;
+      end
+    end
+
+    // pads between packets here test the decoder's skipping alone
     stream.delete();
+    decoder.pad_rule = 0;
     for (int i = 0; i < 400; i++) begin
       p = random_packet(r);
       p.nibbles = packet_length(p);

@@ -240,6 +240,11 @@ module wte_tb;
   longint      window_start = -1;
   longint      window_stop = -1;
   longint      window_events = 0;
+  longint      last_taken [4];
+
+  // the sustained window's sync interval, and the sync beats it must hold
+  int          window_interval = 64;
+  int          window_syncs = 40;
 
   ready_mode_e ready_mode = READY_HIGH;
   int          ready_chance = 192;
@@ -263,6 +268,14 @@ module wte_tb;
   int          cfg_reset_cycles = 0;
   int          cfg_run_cycles = 0;
   longint      response_cycle = 0;
+  longint      read_taken = 0;
+
+  // STATUS.DROPPED as the model gave it for the last STATUS read
+  bit [3:0]    dropped_known = 0;
+  bit [3:0]    dropped_model = 0;
+  int          status_reads = 0;
+  int          flags_checked = 0;
+  int          flags_set_checked = 0;
 
   // events this many cycles ahead of a reset may still be in the lanes when it
   // lands, so the model clears the warps ahead of them and lets them be lost
@@ -286,6 +299,7 @@ module wte_tb;
       gen_first_warp[s] = 0;
       gen_warps[s] = 16;
       events_taken[s] = 0;
+      last_taken[s] = -1;
       events_recorded[s] = 0;
       ready_seen[s] = 0;
       for (int w = 0; w < 64; w++) begin
@@ -389,6 +403,7 @@ module wte_tb;
   function automatic void take_event(int s, longint taken_at, bit [19:0] ts, sm_event_t ev);
     item_t it;
     events_taken[s]++;
+    last_taken[s] = taken_at;
     if (!reg_enable) begin
       events_rejected++;
       return;
@@ -568,8 +583,13 @@ module wte_tb;
     bit address_done = 0;
     bit data_done = 0;
     int wait_cycles = 0;
+    bit clear = addr[11:2] == ADDR_COUNTER_CLEAR[11:2] && data[0] && strb[0];
+    longint requested;
     resp = 2'bxx;
     cfg_tick();
+    requested = cycle + 1;
+    if (clear)
+      scoreboard.begin_clear(requested - reset_reach);
     s_axil_awaddr = addr;
     s_axil_wdata = data;
     s_axil_wstrb = strb;
@@ -610,13 +630,22 @@ module wte_tb;
     end
     resp = s_axil_bresp;
     response_cycle = cycle + 1;
+    if (clear && resp === OKAY)
+      scoreboard.end_clear(requested - reset_reach, response_cycle);
   endtask
 
-  task automatic axil_read(input bit [11:0] addr, output bit [31:0] data, output bit [1:0] resp);
+  // with `now` set the caller stands at a cfg tick already
+  task automatic axil_read(input bit [11:0] addr, output bit [31:0] data, output bit [1:0] resp,
+                           input bit now = 0);
     int wait_cycles = 0;
+    longint asked;
+    bit [3:0] set_at_ask;
     data = 0;
     resp = 2'bxx;
-    cfg_tick();
+    if (!now)
+      cfg_tick();
+    asked = cycle + 1;
+    set_at_ask = scoreboard.flags_set(asked);
     s_axil_araddr = addr;
     s_axil_arvalid = 1;
     while (s_axil_arready !== 1'b1) begin
@@ -627,6 +656,7 @@ module wte_tb;
       end
       cfg_tick();
     end
+    read_taken = cycle + 1;
     cfg_tick();
     s_axil_arvalid = 0;
     while (!(s_axil_rvalid === 1'b1 && s_axil_rready)) begin
@@ -639,7 +669,35 @@ module wte_tb;
     data = s_axil_rdata;
     resp = s_axil_rresp;
     response_cycle = cycle + 1;
+    if (addr[11:2] == ADDR_STATUS[11:2] && resp === OKAY)
+      check_dropped(data[7:4], asked, set_at_ask);
   endtask
+
+  function automatic string flags_text(bit [3:0] known, bit [3:0] value);
+    string text = "";
+    for (int s = 3; s >= 0; s--)
+      text = {text, known[s] ? (value[s] ? "1" : "0") : "x"};
+    return text;
+  endfunction
+
+  // every STATUS read is held to the drop flags that the model can tell
+  function automatic void check_dropped(bit [3:0] flags, longint asked, bit [3:0] set_at_ask);
+    bit [3:0] known;
+    bit [3:0] value;
+    scoreboard.dropped_flags(asked, response_cycle, set_at_ask, known, value);
+    dropped_known = known;
+    dropped_model = value;
+    scoreboard.flags_read(flags, asked, response_cycle);
+    status_reads++;
+    for (int s = 0; s < 4; s++)
+      if (known[s]) begin
+        flags_checked++;
+        if (value[s])
+          flags_set_checked++;
+      end
+    if (((flags ^ value) & known) != 0)
+      error($sformatf("STATUS.DROPPED reads %b where the model gives %s", flags, flags_text(known, value)));
+  endfunction
 
   task automatic write_ok(input bit [11:0] addr, input bit [31:0] data);
     bit [1:0] resp;
@@ -665,11 +723,17 @@ module wte_tb;
   task automatic read_counter(input bit [11:0] addr, output longint value);
     bit [31:0] low;
     bit [31:0] high;
+    longint asked = cycle + 1;
+    int drops_sm = addr[11:7] == 5'b00010 && addr[4:0] == 5'h10 ? int'(addr[6:5]) : -1;
+    if (drops_sm >= 0)
+      scoreboard.drops_asked(drops_sm);
     read_ok(addr, low);
     read_ok(addr + 12'h4, high);
     if (high[31:16] != 0)
       error($sformatf("counter %03h high word %08h has bits above 47", addr, high));
     value = longint'({high[15:0], low});
+    if (drops_sm >= 0)
+      scoreboard.drops_read(drops_sm, value, asked);
   endtask
 
   // settings that the lanes use are changed with the events held off
@@ -813,6 +877,7 @@ module wte_tb;
 
   task automatic check_counters(input string label, input bit all = 1);
     longint value;
+    bit [31:0] status;
     for (int s = 0; s < 4; s++) begin
       read_counter(12'h100 + 12'(32 * s), value);
       if (value != events_recorded[s] - base_events[s])
@@ -825,6 +890,7 @@ module wte_tb;
       if (value != scoreboard.packets[s] - base_packets[s])
         error($sformatf("%s: SM%0d_PACKETS %0d, stream held %0d", label, s, value, scoreboard.packets[s] - base_packets[s]));
     end
+    read_ok(ADDR_STATUS, status);
     if (!all)
       return;
     read_counter(ADDR_BEATS_LO, value);
@@ -843,13 +909,24 @@ module wte_tb;
 
   // resets
 
+  // a core reset clears every counter, so the model knows no flag until it ends
+  task automatic core_reset_on();
+    core_rst_n = 0;
+    scoreboard.begin_clear(OPEN_REGION);
+  endtask
+
+  task automatic core_reset_off();
+    core_rst_n = 1;
+    scoreboard.end_clear(cycle + 1, cycle + 1);
+  endtask
+
   task automatic reset_all();
     core_rst_n = 0;
     cfg_rst_n = 0;
     trace_rst_n = 0;
     clocks_running = 1;
     repeat (8) @(posedge core_clk);
-    @(negedge core_clk) core_rst_n = 1;
+    @(negedge core_clk) core_reset_off();
     @(negedge cfg_clk) cfg_rst_n = 1;
     @(negedge trace_clk) trace_rst_n = 1;
     resets_applied = 1;
@@ -871,6 +948,117 @@ module wte_tb;
     end while (!status[3]);
   endtask
 
+  // drop flags
+
+  // a STATUS read where the run has made every flag known
+  task automatic expect_dropped(input bit [3:0] flags, input string label);
+    bit [31:0] data;
+    dropped_known = 0;
+    read_ok(ADDR_STATUS, data);
+    if (dropped_known != 4'hF || dropped_model != flags)
+      error($sformatf("%s: the model gives %s for STATUS.DROPPED, where the run meant %b", label,
+                      flags_text(dropped_known, dropped_model), flags));
+  endtask
+
+  // the SMs in `sms` send at full rate into a stalled stream until they drop,
+  // the others stay idle
+  task automatic drops_on(input bit [3:0] sms, input string label);
+    longint settled;
+    for (int s = 0; s < 4; s++)
+      gen_rate[s] = sms[s] ? 256 : 0;
+    ready_mode = READY_LOW;
+    wait_cycles(1000);
+    ready_mode = READY_HIGH;
+    wait_drops_settle(label, 3000, settled);
+  endtask
+
+  // A STATUS read beside a COUNTER_CLEAR write, offered `delay` cfg cycles
+  // after the write, or with a negative delay in the cycle that first shows
+  // BVALID, with BREADY held low until then. A read whose address is taken at
+  // or before the edge that raises BVALID returns the flags from before the
+  // clear, a later one the cleared flags.
+  task automatic status_beside_clear(input int delay, input bit [3:0] flags_before, input string label);
+    int tick = 0;
+    int read_tick = -1;
+    int bvalid_tick = -1;
+    bit read_done = 0;
+    bit write_done = 0;
+    bit [31:0] data = 0;
+    bit [1:0] read_resp = 2'bxx;
+    bit [1:0] write_resp = 2'bxx;
+    bit [3:0] expected;
+    longint requested;
+
+    cfg_tick();
+    requested = cycle + 1;
+    scoreboard.begin_clear(requested - reset_reach);
+    s_axil_awaddr = ADDR_COUNTER_CLEAR;
+    s_axil_wdata = 1;
+    s_axil_wstrb = 4'hF;
+    s_axil_awvalid = 1;
+    s_axil_wvalid = 1;
+    s_axil_bready = 0;
+    s_axil_araddr = ADDR_STATUS;
+    s_axil_arvalid = delay == 0;
+    while (!(read_done && write_done)) begin
+      // handshakes at the coming cfg edge, which is edge number `tick`
+      bit aw_now = s_axil_awvalid && s_axil_awready === 1'b1;
+      bit w_now = s_axil_wvalid && s_axil_wready === 1'b1;
+      bit ar_now = s_axil_arvalid && s_axil_arready === 1'b1;
+      bit r_now = read_tick >= 0 && s_axil_rvalid === 1'b1 && s_axil_rready;
+      bit b_now = s_axil_bvalid === 1'b1 && s_axil_bready;
+      if (ar_now)
+        read_tick = tick;
+      if (r_now) begin
+        data = s_axil_rdata;
+        read_resp = s_axil_rresp;
+        read_done = 1;
+      end
+      if (b_now) begin
+        write_resp = s_axil_bresp;
+        write_done = 1;
+        response_cycle = cycle + 1;
+      end
+      if (tick > 400) begin
+        error($sformatf("%s: STATUS read or COUNTER_CLEAR not answered", label));
+        break;
+      end
+      cfg_tick();
+      tick++;
+      if (aw_now)
+        s_axil_awvalid = 0;
+      if (w_now)
+        s_axil_wvalid = 0;
+      if (ar_now)
+        s_axil_arvalid = 0;
+      if (tick == delay)
+        s_axil_arvalid = 1;
+      if (bvalid_tick < 0 && s_axil_bvalid === 1'b1) begin
+        bvalid_tick = tick - 1;
+        s_axil_bready = 1;
+        if (delay < 0)
+          s_axil_arvalid = 1;
+      end
+    end
+    s_axil_awvalid = 0;
+    s_axil_wvalid = 0;
+    s_axil_arvalid = 0;
+    s_axil_bready = 1;
+    if (!(read_done && write_done))
+      return;
+    if (write_resp !== OKAY || read_resp !== OKAY)
+      error($sformatf("%s: COUNTER_CLEAR answered %b, STATUS %b", label, write_resp, read_resp));
+    scoreboard.end_clear(requested - reset_reach, response_cycle);
+
+    // BVALID follows the write by a cycle or more
+    if ((delay == 0 && read_tick > bvalid_tick) || (delay < 0 && read_tick <= bvalid_tick))
+      error($sformatf("%s: the read was taken at edge %0d and BVALID rose at edge %0d", label, read_tick, bvalid_tick));
+    expected = read_tick <= bvalid_tick ? flags_before : 4'b0000;
+    if (data[7:4] !== expected)
+      error($sformatf("STATUS.DROPPED reads %b for a read taken %s the clear's BVALID edge, expected %b (%s)", data[7:4],
+                      read_tick <= bvalid_tick ? "at or before" : "after", expected, label));
+  endtask
+
   // runs
 
   task automatic warm_up();
@@ -887,12 +1075,23 @@ module wte_tb;
   task automatic run_workload();
     longint drops_start;
     longint drops_stop;
-    longint lost_before;
+    longint window_length;
+    bit [31:0] status;
     real bits_mean;
     real events_rate;
     real beat_rate;
 
-    ts_period = 5;
+    // the window runs at the smallest interval that the rated load allows, set
+    // ahead of the capture start so that every interval is a whole one
+    write_ok(ADDR_SYNC_INTERVAL, window_interval);
+    scoreboard.sync_interval = window_interval;
+
+    // Every warp of every SM returns once in each round of 64 cycles, so a
+    // timestamp tick every 12 cycles keeps most deltas to one nibble and the
+    // packets at 22 to 24 bits.
+    for (int s = 0; s < 4; s++)
+      gen_warps[s] = 64;
+    ts_period = 12;
     gen_small = 72;
     gen_far = 31;
     start_capture();
@@ -902,15 +1101,19 @@ module wte_tb;
       gen_rate[s] = 256;
     wait_cycles(300);
     read_drops(drops_start);
-    lost_before = scoreboard.window_lost;
 
+    // Long enough for window_syncs + 1 intervals at 22 bits per packet, the
+    // shortest mean allowed, since longer packets fill an interval sooner.
+    window_length = longint'(window_syncs + 1) * (window_interval + 1) * 128 / 88;
     @(posedge core_clk);
     window_start = cycle + 2;
-    window_stop = window_start + 4000;
+    window_stop = window_start + window_length;
     scoreboard.window_start = window_start;
     scoreboard.window_stop = window_stop;
-    while (cycle < window_stop)
-      @(posedge core_clk);
+    while (cycle < window_stop) begin
+      read_ok(ADDR_STATUS, status);
+      wait_cycles(250);
+    end
     wait_cycles(100);
     read_drops(drops_stop);
 
@@ -936,13 +1139,21 @@ module wte_tb;
     $display("FIGURE dropped_packets %0d", (drops_stop - drops_start) + scoreboard.window_lost);
     $display("FIGURE packet_bits_mean %0.2f", bits_mean);
     $display("FIGURE trace_beats_per_cycle %0.3f", beat_rate);
+    $display("FIGURE window_sync_beats %0d", scoreboard.window_sync_beats);
     $display("FIGURE cycles %0d", cycle);
+    $display("sustained window: %0d cycles from cycle %0d, sync interval %0d, %0d packets, %0d sync beats, %0d markers",
+             window_stop - window_start, window_start, window_interval, scoreboard.window_packets,
+             scoreboard.window_sync_beats, scoreboard.window_markers);
     if (events_rate < 4.0)
       error($sformatf("%0.3f events per cycle in the sustained window", events_rate));
-    if (drops_stop != drops_start || scoreboard.window_lost != 0)
-      error($sformatf("%0d drops, %0d packets lost in the sustained window", drops_stop - drops_start, scoreboard.window_lost));
+    if (drops_stop != drops_start || scoreboard.window_lost != 0 || scoreboard.window_markers != 0)
+      error($sformatf("%0d drops, %0d packets lost and %0d markers in the sustained window",
+                      drops_stop - drops_start, scoreboard.window_lost, scoreboard.window_markers));
     if (bits_mean < 22.0 || bits_mean > 24.0)
       error($sformatf("packets average %0.2f bits in the sustained window", bits_mean));
+    if (scoreboard.window_sync_beats < window_syncs)
+      error($sformatf("%0d sync beats in the sustained window, where %0d were planned",
+                      scoreboard.window_sync_beats, window_syncs));
     if (beat_rate < 1.0)
       error($sformatf("%0.3f beats per trace cycle under overload", beat_rate));
     if (scoreboard.window_packets == 0)
@@ -954,6 +1165,8 @@ module wte_tb;
     bit offered_valid;
     longint drops_before;
     longint drops_after;
+    bit [31:0] status;
+    bit [1:0] resp;
 
     ts_period = 5;
     gen_direct = 40;
@@ -961,6 +1174,17 @@ module wte_tb;
     start_capture();
     resume_events();
     warm_up();
+
+    // Flags of SM1 and SM2 set, for the core reset to clear. The counters are
+    // cleared first, because a full packet of the warm-up may have been
+    // refused on any SM.
+    for (int s = 0; s < 4; s++)
+      gen_rate[s] = 0;
+    drain("warm-up");
+    write_ok(ADDR_COUNTER_CLEAR, 1);
+    set_counter_base();
+    drops_on(4'b0110, "drops on SM1 and SM2");
+    expect_dropped(4'b0110, "before the core reset");
     for (int s = 0; s < 4; s++)
       gen_rate[s] = 200;
     wait_cycles(300);
@@ -973,12 +1197,19 @@ module wte_tb;
     offered = m_axis_tdata;
     if (!offered_valid)
       error("no beat offered before the core reset");
-    core_rst_n = 0;
+    core_reset_on();
     scoreboard.begin_loss(cycle - reset_reach);
     scoreboard.add_clear(cycle - reset_reach);
     sync_after_offered = 1;
     wait_cycles(12);
-    @(negedge core_clk) core_rst_n = 1;
+
+    // released just before a cfg edge, which takes a STATUS read in the first
+    // cycle after the reset
+    cfg_tick();
+    core_reset_off();
+    axil_read(ADDR_STATUS, status, resp, 1);
+    if (resp !== OKAY || status[7:4] !== 4'b0000)
+      error($sformatf("STATUS.DROPPED reads %b in the first cycle after a core reset, answered %b", status[7:4], resp));
     wait_link_up(2000);
     scoreboard.end_loss(cycle);
     $display("core reset from cycle %0d, link up by cycle %0d", scoreboard.regions[$].start + reset_reach, cycle);
@@ -991,6 +1222,7 @@ module wte_tb;
     drain("after core reset");
     write_ok(ADDR_COUNTER_CLEAR, 1);
     set_counter_base();
+    expect_dropped(4'b0000, "after COUNTER_CLEAR");
 
     // the window after the resync must be free of drops
     read_drops(drops_before);
@@ -1048,7 +1280,91 @@ module wte_tb;
       gen_rate[s] = 0;
     drain("end");
     check_counters("end");
+    status_in_drop_cycle();
     link_down_drops();
+  endtask
+
+  // One trial for a STATUS read in the cycle of a drop. The counters are
+  // cleared, and one event per SM is taken `delay` cycles after the trial's
+  // start, while the read's address is taken at the seventh cfg edge. Gives
+  // the read data and the event's cycle less the read's.
+  task automatic drop_trial(input int delay, input bit [11:0] addr, output bit [31:0] data, output longint offset);
+    step_t st = idle_step();
+    write_ok(ADDR_COUNTER_CLEAR, 1);
+    wait_cycles(4);
+    cfg_tick();
+    @(posedge core_clk);
+    plan_idle(delay);
+    for (int s = 0; s < 4; s++)
+      st.ev[s] = make_indirect(s, 0, 8);
+    plan.push_back(st);
+    repeat (6) cfg_tick();
+    read_ok(addr, data);
+    wait_plan();
+    offset = last_taken[0] - read_taken;
+  endtask
+
+  // While the link is down, every packet is dropped a fixed number of cycles
+  // after its event. The event is moved one cycle later in each round, so
+  // that one round puts the drop on the edge that loads the read data. Each
+  // round reads STATUS and each SMn_DROPS_LO in trials of their own, and
+  // DROPPED must agree with the counter read at the same distance.
+  task automatic status_in_drop_cycle();
+    bit [31:0] data;
+    bit [3:0] previous = 4'hF;
+    bit [3:0] seen_set = 0;
+    bit [3:0] seen_clear = 0;
+
+    @(negedge trace_clk) trace_rst_n = 0;
+    scoreboard.begin_loss(cycle - reset_reach);
+    scoreboard.add_clear(cycle - reset_reach);
+    scoreboard.expect_sync = 1;
+    do
+      read_ok(ADDR_STATUS, data);
+    while (data[3] && cycle < scoreboard.regions[$].start + 200);
+    if (data[3])
+      error("STATUS.LINK_UP stays set in trace reset");
+    @(posedge core_clk) paused = 0;
+
+    for (int delay = 0; delay < 20; delay++) begin
+      longint offset;
+      longint counter_offset;
+      bit [3:0] flags;
+      bit [3:0] counted;
+      drop_trial(delay, ADDR_STATUS, data, offset);
+      flags = data[7:4];
+      wait_cycles(20);
+      read_ok(ADDR_STATUS, data);
+      if (data[7:4] !== 4'hF)
+        error($sformatf("STATUS.DROPPED reads %b in the read after a drop on every SM", data[7:4]));
+      for (int s = 0; s < 4; s++) begin
+        drop_trial(delay, 12'h110 + 12'(32 * s), data, counter_offset);
+        counted[s] = data != 0;
+        if (counter_offset != offset)
+          error($sformatf("drop trial %0d: the event came %0d cycles after the STATUS read, %0d after the SM%0d_DROPS_LO read",
+                          delay, offset, counter_offset, s));
+      end
+      if (flags !== counted)
+        error($sformatf("STATUS.DROPPED reads %b with the drops' events %0d cycles after the read, SMn_DROPS_LO reads non-zero for %b",
+                        flags, offset, counted));
+      if ((flags & ~previous) != 0)
+        error($sformatf("STATUS.DROPPED reads %b with the drops' events %0d cycles after the read, %b a cycle earlier",
+                        flags, offset, previous));
+      if (flags == 0 && previous == 4'hF)
+        $display("drop counted at the edge that loads the STATUS read data: event %0d cycles after the read's address", offset);
+      seen_set |= flags;
+      seen_clear |= ~flags;
+      previous = flags;
+    end
+    if (seen_set != 4'hF || seen_clear != 4'hF)
+      error($sformatf("drop trials never crossed the drop's cycle: flags seen set %b, seen clear %b", seen_set, seen_clear));
+
+    // the reset was held far longer than a sync beat's cause is kept
+    @(negedge trace_clk) trace_rst_n = 1;
+    scoreboard.sync_cause_cycle = cycle;
+    wait_link_up(2000);
+    scoreboard.end_loss(cycle);
+    drain("drops beside STATUS reads");
   endtask
 
   // Events while the link is down, with the FIFO empty and every queue free,
@@ -1098,6 +1414,17 @@ module wte_tb;
         error($sformatf("link down: 8 packets of SM%0d sent, SM%0d_DROPS %0d, markers count %0d", s, s, drops, markers));
     end
     check_counters("events while the link is down", 0);
+
+    // a trace reset alone leaves the flags
+    @(negedge trace_clk) trace_rst_n = 0;
+    scoreboard.begin_loss(cycle - reset_reach);
+    scoreboard.add_clear(cycle - reset_reach);
+    scoreboard.expect_sync = 1;
+    repeat (12) @(negedge trace_clk);
+    trace_rst_n = 1;
+    wait_link_up(2000);
+    scoreboard.end_loss(cycle);
+    expect_dropped(4'b1111, "after a trace reset alone");
   endtask
 
   task automatic rated_load();
@@ -1112,11 +1439,13 @@ module wte_tb;
   task automatic wait_drops_settle(input string label, input int limit, output longint settled);
     longint first;
     longint second;
+    bit [31:0] status;
     longint start = cycle;
     read_drops(first);
     forever begin
       wait_cycles(200);
       read_drops(second);
+      read_ok(ADDR_STATUS, status);
       if (second == first)
         break;
       first = second;
@@ -1140,8 +1469,12 @@ module wte_tb;
   task automatic expect_no_drops(input string label, input int length);
     longint first;
     longint second;
+    bit [31:0] status;
     read_drops(first);
-    wait_cycles(length);
+    repeat (length / 1000) begin
+      wait_cycles(1000);
+      read_ok(ADDR_STATUS, status);
+    end
     read_drops(second);
     if (second != first)
       error($sformatf("%s: %0d drops in a window that must have none", label, second - first));
@@ -1193,10 +1526,32 @@ module wte_tb;
     end
   endtask
 
-  // 256 full packets of 112 bits in the 6.4 bits per core cycle that the
-  // rated load leaves, and a quarter more for the polling and the drops
-  localparam int RESYNC_CYCLES = 256 * 112 * 10 / 64;
-  localparam int RESYNC_LIMIT = RESYNC_CYCLES * 5 / 4;
+  // Drops after a capture start or a stall must stop within this bound, which
+  // follows from the warps driven. Full packets are refused while the FIFO
+  // holds 64 beats, so it first drains from at most 130 beats (the FIFO and
+  // the two stream registers) to 63 at 0.8 beats per core cycle. Each warp
+  // driven then needs one full packet of 112 bits, in what the link's 102.4
+  // bits per cycle leave beside the deltas of at most 24 bits that each SM
+  // driven sends per cycle (6.4 bits with all four SMs, 256 warps in 4,480
+  // cycles). A warp's next event comes within two rounds of the generator,
+  // and the drop counters are polled every 200 cycles and nine reads of about
+  // six cycles, two polls of which must agree.
+  function automatic int resync_limit();
+    int warps = 0;
+    int round = 0;
+    int spare_tenths = 1024;
+    for (int s = 0; s < 4; s++)
+      if (gen_rate[s] > 0) begin
+        warps += gen_warps[s];
+        spare_tenths -= 240;
+        if (2 * gen_warps[s] > round)
+          round = 2 * gen_warps[s];
+      end
+    return ((130 - 63) * 5 + 3) / 4 + warps * 1120 / spare_tenths + round + 2 * (200 + 9 * 6);
+  endfunction
+
+  // no drop may follow for this long once drops have stopped
+  localparam int QUIET_CYCLES = 10000;
 
   task automatic run_overflow();
     longint settled;
@@ -1212,17 +1567,17 @@ module wte_tb;
       gen_rate[s] = 256;
     start_capture();
     resume_events();
-    wait_drops_settle("capture start at rated load", RESYNC_LIMIT, settled);
-    $display("drops stop %0d cycles after a capture start at rated load", settled);
-    expect_no_drops("after the capture start", 1500);
+    wait_drops_settle("capture start at rated load", resync_limit(), settled);
+    $display("drops stop %0d cycles after a capture start at rated load, bound %0d", settled, resync_limit());
+    expect_no_drops("after the capture start", QUIET_CYCLES);
 
     // the link stalled for 2 us at full load
     ready_mode = READY_LOW;
     wait_cycles(2000);
     ready_mode = READY_HIGH;
-    wait_drops_settle("after a 2 us stall", RESYNC_LIMIT, settled);
-    $display("drops stop %0d cycles after a 2 us stall", settled);
-    expect_no_drops("after the stall", 1500);
+    wait_drops_settle("after a 2 us stall", resync_limit(), settled);
+    $display("drops stop %0d cycles after a 2 us stall, bound %0d", settled, resync_limit());
+    expect_no_drops("after the stall", QUIET_CYCLES);
 
     // one SM at one packet per cycle, after a short stall, must not starve its marker
     for (int s = 1; s < 4; s++)
@@ -1231,9 +1586,9 @@ module wte_tb;
     ready_mode = READY_LOW;
     wait_cycles(300);
     ready_mode = READY_HIGH;
-    wait_drops_settle("one SM after a short stall", 2000, settled);
-    $display("drops stop %0d cycles after a short stall of one SM", settled);
-    expect_no_drops("one SM after the short stall", 1000);
+    wait_drops_settle("one SM after a short stall", resync_limit(), settled);
+    $display("drops stop %0d cycles after a short stall of one SM, bound %0d", settled, resync_limit());
+    expect_no_drops("one SM after the short stall", QUIET_CYCLES);
 
     gen_rate[0] = 0;
     drain("overflow");
@@ -1241,6 +1596,18 @@ module wte_tb;
     for (int s = 0; s < 4; s++)
       if (scoreboard.marker_drops[s] == 0)
         error($sformatf("SM%0d never dropped, so the run did not load it", s));
+    expect_dropped(4'b1111, "overflow");
+
+    // COUNTER_CLEAR clears every flag, then SM0 and SM2 alone drop
+    write_ok(ADDR_COUNTER_CLEAR, 1);
+    set_counter_base();
+    expect_dropped(4'b0000, "after COUNTER_CLEAR");
+    drops_on(4'b0101, "drops on SM0 and SM2");
+    for (int s = 0; s < 4; s++)
+      gen_rate[s] = 0;
+    drain("drops on SM0 and SM2");
+    check_counters("drops on SM0 and SM2");
+    expect_dropped(4'b0101, "drops on SM0 and SM2");
 
     // Refused full packets are drops that no marker counts. Warps 32 to 39
     // have never sent, so each of their events needs a full packet, and the
@@ -1276,6 +1643,7 @@ module wte_tb;
       if (drops - drops_before[s] != 8)
         error($sformatf("SM%0d_DROPS grew by %0d for 8 refused full packets", s, drops - drops_before[s]));
     end
+    expect_dropped(4'b1111, "refused full packets");
     ready_mode = READY_HIGH;
     wait_cycles(300);
     read_fifo_level(level);
@@ -1431,12 +1799,19 @@ module wte_tb;
     drain("before the cfg reset");
     write_ok(ADDR_COUNTER_CLEAR, 1);
     set_counter_base();
+    expect_dropped(4'b0000, "after COUNTER_CLEAR");
     wait_cycles(8);
     paused = 0;
+
+    // flags of SM0 and SM3 set, for the cfg reset to leave
+    drops_on(4'b1001, "drops on SM0 and SM3");
+    gen_rate[0] = 200;
+    gen_rate[3] = 200;
     wait_cycles(300);
 
     // the capture stops when the reset lands, so events are held off around it
     pause_events();
+    expect_dropped(4'b1001, "before the cfg reset");
     @(negedge cfg_clk) cfg_rst_n = 0;
     repeat (6) @(posedge cfg_clk);
     fork
@@ -1448,6 +1823,7 @@ module wte_tb;
     join
     if (resp !== OKAY || data !== 32'hFFFF_FFFF)
       error($sformatf("first read after the cfg reset: %08h, %b", data, resp));
+    expect_dropped(4'b1001, "after the cfg reset");
     reg_enable = 0;
     reg_addr_filter = 0;
     reg_sm_enable = 4'hF;
@@ -1461,6 +1837,9 @@ module wte_tb;
     write_ok(ADDR_COUNTER_CLEAR, 1);
     set_counter_base();
     check_counters("clear after the cfg reset");
+    expect_dropped(4'b0000, "COUNTER_CLEAR after the cfg reset");
+    for (int s = 0; s < 4; s++)
+      gen_rate[s] = 200;
     wait_cycles(4);
     paused = 0;
 
@@ -1520,9 +1899,20 @@ module wte_tb;
     scoreboard.add_flush(cycle, ts_low, rotation_at);
   endtask
 
-  // about 115 cycles at the planned queue depth of 4, with a third more for
-  // the status polling
-  localparam int FLUSH_LIMIT = 155;
+  // about 235 cycles at a queue depth of 2, the smallest accepted and the
+  // slowest, with a third more for the status polling
+  localparam int FLUSH_LIMIT = 315;
+
+  // Packets that the queues and the tree can hold at a queue depth of 8, the
+  // deepest accepted: 32 entries of 40 nibbles, a group of 80 nibbles in each
+  // node and 191 nibbles in the root, 1,631 nibbles or 51 beats. A stalled
+  // FIFO filled to 110 beats leaves less room than 80 beats of walk packets
+  // need beside them.
+  localparam int WALK_HELD_BEATS = 51;
+  localparam int WALK_HELD_FILL = 110;
+
+  // a few beats short of the 130 that the FIFO and the stream registers hold
+  localparam int AGED_WALK_FILL = 120;
 
   task automatic run_flush();
     longint done_cycle;
@@ -1532,6 +1922,7 @@ module wte_tb;
     longint drops_second;
     longint level;
     longint walks_before;
+    longint fulls_before;
     bit [31:0] data;
 
     for (int s = 0; s < 4; s++)
@@ -1619,13 +2010,14 @@ module wte_tb;
 
     // Every warp is synced first with the stream running, because a full
     // packet is refused while the FIFO holds 64 beats. The stalled FIFO is
-    // then filled past 50 beats and every warp given 15 atoms. The walk's 256
-    // atom packets of at least 40 bits (80 beats) cannot fit behind the fill
-    // in the 128 FIFO entries and 2 stream registers.
+    // then filled and every warp given 15 atoms. The walk's 256 atom packets
+    // of at least 40 bits (80 beats) must not fit behind the fill in the 128
+    // FIFO entries, the 2 stream registers and what the queues and the tree
+    // hold at a queue depth of 8 (WALK_HELD_BEATS).
     sync_warps(0, 64, "64 warps synced before the stalled flush");
     read_drops(drops_first);
     ready_mode = READY_LOW;
-    fill_fifo(0, 64, 56, level);
+    fill_fifo(0, 64, WALK_HELD_FILL, level);
     for (int round = 0; round < 15; round++)
       for (int w = 0; w < 64; w++) begin
         step_t st = idle_step();
@@ -1638,7 +2030,7 @@ module wte_tb;
     read_drops(drops_second);
     if (drops_second != drops_first)
       error($sformatf("%0d drops while the atoms were built", drops_second - drops_first));
-    if (level + 80 <= 130)
+    if (level + 80 <= 130 + WALK_HELD_BEATS)
       error($sformatf("stalled FIFO holds %0d beats, so the walk could fit behind them", level));
     walks_before = scoreboard.walk_packets;
     flush_now();
@@ -1667,15 +2059,18 @@ module wte_tb;
     sync_warps(0, 64, "64 warps synced before a capture start in a walk");
     read_drops(drops_first);
     ready_mode = READY_LOW;
-    fill_fifo(0, 64, 96, level);
-    for (int round = 0; round < 2; round++)
+    fill_fifo(0, 64, WALK_HELD_FILL, level);
+    for (int round = 0; round < 15; round++)
       for (int w = 0; w < 64; w++) begin
         step_t st = idle_step();
         for (int s = 0; s < 4; s++)
-          st.ev[s] = make_direct(s, w, round == 0);
+          st.ev[s] = make_direct(s, w, round % 3 != 1);
         plan.push_back(st);
       end
     wait_plan();
+    read_fifo_level(level);
+    if (level + 80 <= 130 + WALK_HELD_BEATS)
+      error($sformatf("stalled FIFO holds %0d beats, so the held walk could fit behind them", level));
     walks_before = scoreboard.walk_packets;
     flush_now();
     write_ok(ADDR_CTRL, {29'd0, reg_addr_filter, 2'b01});
@@ -1706,6 +2101,60 @@ module wte_tb;
     if (drops_second != drops_first)
       error($sformatf("%0d packets dropped around a capture start in a walk", drops_second - drops_first));
     check_counters("capture start in a held walk");
+
+    // Walk packets of warps that are no longer recent are full packets with
+    // atoms, too long for two to share a queue entry. Two SMs, one on each
+    // node, walk 32 warps without atoms first, while the other two fill the
+    // few beats left in the stalled FIFO and stop the tree. The late SMs then
+    // meet an empty queue that the tree no longer takes from, where a read
+    // beyond the queue's room drops a walk packet.
+    for (int trial = 0; trial < 2; trial++) begin
+      int walked = 0;
+      if (trial > 0) begin
+        start_capture();
+        resume_events();
+      end
+      sync_warps(0, 64, "64 warps synced before an aged walk");
+      read_drops(drops_first);
+      ready_mode = READY_LOW;
+      fill_fifo(0, 64, AGED_WALK_FILL - 4 * trial, level);
+      if (level >= 130)
+        error($sformatf("aged walk %0d: stalled FIFO full before the walk", trial));
+      for (int w = 0; w < 64; w++) begin
+        step_t st = idle_step();
+        for (int s = 0; s < 4; s++)
+          if (w >= 32 || s % 2 == trial) begin
+            st.ev[s] = make_direct(s, w, rng.chance(128));
+            walked++;
+          end
+        plan.push_back(st);
+      end
+      wait_plan();
+      ts_period = 0;
+      plan_ts = ts_value;
+      plan_ts_to(plan_ts + 20'h8_0000);
+      plan_ts_to(plan_ts + 20'h8_0000);
+      plan_idle(8);
+      wait_plan();
+      walks_before = scoreboard.walk_packets;
+      fulls_before = scoreboard.full_packets;
+      flush_now();
+      wait_cycles(300);
+      ready_mode = READY_HIGH;
+      poll_flush_done(5000, done_cycle);
+      drain("aged walk");
+      if (scoreboard.walk_packets - walks_before != walked)
+        error($sformatf("aged walk %0d: %0d walk packets for %0d warps with atoms", trial,
+                        scoreboard.walk_packets - walks_before, walked));
+      if (scoreboard.full_packets - fulls_before != walked)
+        error($sformatf("aged walk %0d: %0d full packets in a walk of %0d aged warps", trial,
+                        scoreboard.full_packets - fulls_before, walked));
+      read_drops(drops_second);
+      if (drops_second != drops_first)
+        error($sformatf("aged walk %0d: %0d packets dropped", trial, drops_second - drops_first));
+      check_counters("aged walk");
+      ts_period = 4;
+    end
   endtask
 
   // flush after a core reset with half the warps active
@@ -1722,11 +2171,11 @@ module wte_tb;
       gen_rate[s] = 0;
     drain("before the reset");
 
-    @(negedge core_clk) core_rst_n = 0;
+    @(negedge core_clk) core_reset_on();
     scoreboard.begin_loss(cycle - reset_reach);
     scoreboard.add_clear(cycle - reset_reach);
     wait_cycles(10);
-    @(negedge core_clk) core_rst_n = 1;
+    @(negedge core_clk) core_reset_off();
     wait_link_up(2000);
     scoreboard.end_loss(cycle);
     wait_cycles(40);
@@ -1814,6 +2263,7 @@ module wte_tb;
   task automatic run_atoms();
     longint drops_first;
     longint drops_second;
+    longint lost_first;
     for (int s = 0; s < 4; s++)
       gen_warps[s] = 64;
     ts_period = 32;
@@ -1826,6 +2276,7 @@ module wte_tb;
 
     // every event of the second half of each round flushes an atom, on all SMs
     read_drops(drops_first);
+    lost_first = scoreboard.lost_full + scoreboard.lost_delta;
     // the direct events move no traced address, so each return lands a few
     // bytes past the last target and every packet is 24 bits
     for (int round = 0; round < 6; round++) begin
@@ -1850,8 +2301,9 @@ module wte_tb;
     wait_plan();
     drain("every event flushes atoms");
     read_drops(drops_second);
-    if (drops_second != drops_first || scoreboard.lost_full + scoreboard.lost_delta != 0)
-      error($sformatf("%0d drops while every event flushed atoms", drops_second - drops_first));
+    if (drops_second != drops_first || scoreboard.lost_full + scoreboard.lost_delta != lost_first)
+      error($sformatf("%0d drops and %0d packets lost while every event flushed atoms", drops_second - drops_first,
+                      scoreboard.lost_full + scoreboard.lost_delta - lost_first));
 
     // a synced warp with pending atoms ages out and sends them in its full packet
     ts_period = 0;
@@ -2152,6 +2604,36 @@ module wte_tb;
       gen_rate[s] = 0;
     drain("axil end");
     check_counters("axil");
+
+    // STATUS reads beside COUNTER_CLEAR, before and after its BVALID edge
+    write_ok(ADDR_COUNTER_CLEAR, 1);
+    set_counter_base();
+    expect_dropped(4'b0000, "after COUNTER_CLEAR");
+    drops_on(4'b0100, "drops on SM2");
+    for (int s = 0; s < 4; s++)
+      gen_rate[s] = 0;
+    drain("drops on SM2");
+    expect_dropped(4'b0100, "drops on SM2");
+    status_beside_clear(0, 4'b0100, "read offered with COUNTER_CLEAR");
+    set_counter_base();
+    expect_dropped(4'b0000, "after a COUNTER_CLEAR beside a read");
+    drops_on(4'b0010, "drops on SM1");
+    for (int s = 0; s < 4; s++)
+      gen_rate[s] = 0;
+    drain("drops on SM1");
+    expect_dropped(4'b0010, "drops on SM1");
+    status_beside_clear(1, 4'b0010, "read offered a cycle after COUNTER_CLEAR");
+    set_counter_base();
+    expect_dropped(4'b0000, "after a COUNTER_CLEAR ahead of a read");
+    drops_on(4'b1011, "drops on SM0, SM1 and SM3");
+    for (int s = 0; s < 4; s++)
+      gen_rate[s] = 0;
+    drain("drops on SM0, SM1 and SM3");
+    expect_dropped(4'b1011, "drops on SM0, SM1 and SM3");
+    status_beside_clear(-1, 4'b1011, "read offered after BVALID");
+    set_counter_base();
+    expect_dropped(4'b0000, "after a COUNTER_CLEAR with BVALID held");
+    check_counters("axil, drops cleared");
   endtask
 
   // main
@@ -2160,6 +2642,8 @@ module wte_tb;
     int failures;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("window_interval=%d", window_interval));
+    void'($value$plusargs("window_syncs=%d", window_syncs));
     scoreboard = new();
     void'($value$plusargs("watch=%d", scoreboard.watch));
     rng = new(seed);
@@ -2207,6 +2691,8 @@ module wte_tb;
       $error("bench failed");
       $finish;
     end
+    $display("drop flags: %0d STATUS reads, %0d flags known to the model and checked, %0d of them set",
+             status_reads, flags_checked, flags_set_checked);
     $display("run %s seed %0d: %0d events, %0d packets, %0d beats, %0d lost, %0d cycles",
              test_name, seed, events_recorded[0] + events_recorded[1] + events_recorded[2] + events_recorded[3],
              scoreboard.matched, scoreboard.decoder.beats,
