@@ -89,11 +89,3 @@ cell_models = $(SYNTH) models $(addprefix --lib ,$(1)) -o $(2)
 
 # two-state build of a testbench, with Verilator's options
 SIM_BUILD = $(SIM) verilate
-
-# synthesis of the ECO's patched copy, with the settings of release 1.0
-$(ECO_SYNTH_NETLIST): $(ECO_SRC)/design.json tools/synth.tcl $(SDC_FUNC)
-	@mkdir -p $(ECO_SYNTH_DIR)
-	rm -rf $(ECO_SYNTH_DIR)/stages
-	SYNTH_THREADS=$(THREADS) $(SYNTH) tools/synth.tcl $(ECO_SYNTH_DIR) $(SDC_FUNC) $(ECO_RTL_FILES) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
-	  || (tail -30 $(ECO_SYNTH_DIR)/synth.log; exit 1)
-	@grep -E '^ +[0-9]+ +[0-9.]+ +cells$$' $(ECO_SYNTH_DIR)/wte.cells.rpt
