@@ -132,6 +132,17 @@ give the cause and fix of each run that decided something.
      -
      -
 
+   * - 13, layout of release 2.0
+     - 6e53d77 (layout scripts e4cf30e)
+     - RTL to GDS in the 1.1 outline, sign-off with ``--record`` PASS,
+       own checks, hand-off, abstract against 1.1's
+     - +43.8
+     - 0
+     - +6.7 (shift, FF)
+     - 0
+     - 0 judged
+     - 8,736
+
 Records
 -------
 
@@ -150,3 +161,4 @@ Records
    010-eco-drop-flags
    011-release-1.1
    012-rated-load-on-1.1
+   013-release-2.0-layout

@@ -1,23 +1,24 @@
 name,figure,value
-wte,bench_cycles,7060
+wte,bench_cycles,7566
 wte,bench_dropped_packets,0
 wte,bench_events_per_cycle,4
-wte,bench_flush_cycles,127
-wte,bench_packet_bits_mean,22.86
+wte,bench_flush_cycles,235
+wte,bench_packet_bits_mean,23.6
 wte,bench_trace_beats_per_cycle,1
-wte,cell_area_um2,8915.79
+wte,bench_window_sync_beats,44
+wte,cell_area_um2,8735.53
 wte,core_area_um2,19894.1
 wte,die_area_um2,21167.4
 wte,excepted_endpoints,46
 wte,exceptions,10
-wte,hold_slack_ns,0.006489
+wte,hold_slack_ns,0.00673
 wte,max_delays_ns,1
 wte,period_ns,1
-wte,power_mw,91.0372
-wte,setup_slack_ns,0.052716
-wte,synth_cells,48878
-wte,timed_endpoints,49716
-wte,wire_length_um,340568
+wte,power_mw,91.3961
+wte,setup_slack_ns,0.043768
+wte,synth_cells,51518
+wte,timed_endpoints,44532
+wte,wire_length_um,347536
 wte_eco1,bench_cycles,7066
 wte_eco1,bench_dropped_packets,0
 wte_eco1,bench_events_per_cycle,4
