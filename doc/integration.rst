@@ -150,9 +150,11 @@ Hand-off files
 
 ``make handoff`` writes the files below from a routed layout into a folder of
 their own. ``HANDOFF_SOURCE`` names the layout and ``HANDOFF_DIR`` the folder,
-by default the routed 1.0 layout and ``build/wte/handoff``. Release 1.1 is
-handed off from the ECO layout by ``make eco-handoff``, which sets them to
-``build/eco1/pnr`` and ``build/eco1/handoff``. Every timing file is written in
+by default the routed layout and ``build/wte/handoff``. Release 1.1 was
+handed off from the ECO layout by ``make eco-handoff`` at tag ``v1.1``.
+Release 2.0 hands off the same abstract as 1.1: the same size, pins, pin
+shapes, layers and obstructions (``make abstract-compare``, run 013). Every
+timing file is written in
 a session of its own with one corner loaded, because with several corners
 loaded a timing view takes the slow corner's clock-to-output at the fast one.
 
@@ -164,41 +166,48 @@ loaded a timing view takes the slow corner's clock-to-output at the fast one.
      - Made by
    * - ``wte.odb``
      - routed database, in the layout tool's own format
-     - run 009 (release 1.0), release 1.1 hand-off
+     - run 009 (release 1.0), release 1.1 hand-off, runs 013 and 014
+       (release 2.0)
    * - ``wte.def``
      - routed layout as DEF, for tools that read the kit's LEF files
-     - run 009 (release 1.0), release 1.1 hand-off
+     - run 009 (release 1.0), release 1.1 hand-off, runs 013 and 014
+       (release 2.0)
    * - ``wte.gds``
      - merged layout with the cells' GDS, for the chip's stream-out. The
        two SRAM masters are empty cells, because the kit has no layout for
        them.
-     - run 009 (release 1.0), release 1.1 hand-off
+     - run 009 (release 1.0), release 1.1 hand-off, runs 013 and 014
+       (release 2.0)
    * - ``wte.lef``
      - abstract for placement and routing at the chip level, with the pins
        and a blockage on every occupied layer
-     - run 009 (release 1.0), release 1.1 hand-off
+     - run 009 (release 1.0), release 1.1 hand-off, runs 013 and 014
+       (release 2.0)
    * - ``wte.v``
      - routed netlist with the clock trees, scan chains and hold buffers
-     - run 009 (release 1.0), release 1.1 hand-off
+     - run 009 (release 1.0), release 1.1 hand-off, runs 013 and 014
+       (release 2.0)
    * - ``wte.ss.spef``, ``wte.tt.spef``, ``wte.ff.spef``
      - parasitics of the routed layout at each corner
-     - run 009 (release 1.0), release 1.1 hand-off
+     - run 009 (release 1.0), release 1.1 hand-off, runs 013 and 014
+       (release 2.0)
    * - ``wte_func.ss.sdc`` and the like, for ``func`` and ``shift`` at
        ``ss``, ``tt`` and ``ff``
      - constraints of one mode at one corner, standing alone, for timing the
        block from its netlist or DEF and its SPEF
-     - release 1.1 hand-off
+     - release 1.1 hand-off, runs 013 and 014 (release 2.0)
    * - ``wte_func.ss.lib`` and the like, for ``func`` and ``shift`` at
        ``ss``, ``tt`` and ``ff``
      - timing view of one mode at one corner, cell ``wte`` in library
        ``wte_func_ss`` and so on
-     - release 1.1 hand-off
+     - release 1.1 hand-off, runs 013 and 014 (release 2.0)
 
 The constraints and timing views of run 009 came from earlier rules. Their
 port budgets were resolved by the layout tool's timer, the shift files held
 ``scan_en`` at its port, and the functional views kept arcs at the raw
-resets. Release 1.1's files are made by the rules described below, and
-``make handoff`` makes release 1.0's the same way.
+resets. The files of releases 1.1 and 2.0 are made by the rules described
+below, and ``make handoff`` at tag ``v1.1`` makes release 1.0's the same
+way.
 
 The kit has one set of extraction rules, so the three SPEF files carry the
 same values. They come from the layout tool's extraction, which is not the
@@ -246,10 +255,10 @@ In ``shift`` the project's constraints hold ``scan_en`` at 1 at its port,
 which holds every clock gate's test enable at 1 as well. The kit's clock
 gates condition their falling clock arc on the enables and leave the rising
 arc without a condition, and OpenSTA drops that rising arc while a condition
-holds. The registers behind the 21 gates then have no clock, and a port
+holds. The registers behind the gates (21 in 1.1, 13 in 2.0) then have no clock, and a port
 budget that refers to one of them is lost. The hand-off shift files
-therefore hold ``scan_en`` at 1 on the ``SE`` pin of each of the 11,931 scan
-flip-flops and at 0 on the ``SE`` pin of each clock gate, with the gates'
+therefore hold ``scan_en`` at 1 on the ``SE`` pin of each scan flip-flop
+(10,639 in 2.0) and at 0 on the ``SE`` pin of each clock gate, with the gates'
 functional enables free. OpenSTA then passes the clock through every gate on
 the kit's own Liberty, and the timed paths stay the same, because
 ``scan_en`` has no input delay in ``shift``.
@@ -261,7 +270,8 @@ file is timed alone, on the kit's own Liberty, in a session of its own. The
 target fails on a warning while the hand-off files are read, on any
 unconstrained endpoint or register without a clock, on a missing report and
 on any endpoint whose setup or hold slack differs between the two. Each mode
-and corner has about 24,850 setup and 24,850 hold endpoints. The ``sta``
+and corner has about 22,270 setup and 22,270 hold endpoints in 2.0 (24,850
+in 1.1). The ``sta``
 program, reading ``wte.v`` in place of the DEF, gave the same slack at every
 endpoint with the shift file at ``ss`` (release 1.1 hand-off, by hand). It
 warns only that the fill and tap cells in the netlist have no timing model.
@@ -294,9 +304,20 @@ warns only that the fill and tap cells in the netlist have no timing model.
      - 4514.828 / 26.723
      - 4637.574 / 15.746
      - 4703.510 / 8.599
+   * - 2.0
+     - func
+     - 38.834 / 25.168
+     - 235.270 / 15.801
+     - 289.834 / 8.095
+   * - 2.0
+     - shift
+     - 4547.161 / 25.168
+     - 4655.552 / 13.117
+     - 4713.969 / 6.445
 
 The 1.0 rows come from the release 1.1 hand-off rules on the 1.0 layout, and
-the 1.1 rows from the release 1.1 hand-off. ``HANDOFF_STA_SDC`` times other
+the 1.1 rows from the release 1.1 hand-off, and the 2.0 rows from runs 013
+and 014, which gave the same figures. ``HANDOFF_STA_SDC`` times other
 constraints in place of the hand-off's, with ``{mode}`` and ``{corner}`` in
 the path, and ``HANDOFF_STA_NAME`` keeps their reports apart. Given the files
 of the earlier rules on the 1.0 layout, the target failed at every mode and

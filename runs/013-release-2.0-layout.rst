@@ -112,6 +112,40 @@ the design built at depths 2, 4 and 8, six jobs at a time::
 
     regress: 1170 of 1170 runs, 1170 passed, 0 failed
 
+It passed the same at commit 79eb458, four jobs at a time. The sustained
+window's events per cycle, drops and bits per packet over the 30 seeds are
+the same at every depth, so the throughput does not depend on the queue
+depth. At seed 34 the window starts at cycle 1,330 at depth 2 and at 1,074 at
+depth 4, because the run before it drains differently, and it then holds
+43 sync beats instead of 44 for the same 3,876 cycles and 15,504 packets:
+
+.. list-table:: Rated window of ``workload`` at seeds 13 to 42 (``make regress``)
+   :header-rows: 1
+
+   * - ``QUEUE_DEPTH``
+     - Events per cycle
+     - Drops
+     - Bits per packet
+     - Sync beats
+   * - 2
+     - 4.000
+     - 0
+     - 23.56 to 23.63
+     - 43 to 44
+   * - 4
+     - 4.000
+     - 0
+     - 23.56 to 23.63
+     - 44
+   * - 8
+     - 4.000
+     - 0
+     - 23.56 to 23.63
+     - 44
+
+The window at the reset interval of 4096 ran 23,837 cycles with four sync
+beats and no drop at depth 2 (seed 13), and passed at every seed and depth.
+
 Sign-off
 --------
 

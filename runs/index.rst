@@ -143,6 +143,17 @@ give the cause and fix of each run that decided something.
      - 0 judged
      - 8,736
 
+   * - 14, release 2.0
+     - 79eb458, clean checkout
+     - ``make release``: RTL to GDS, sign-off ``--release`` PASS, own
+       checks with their bad inputs, hand-off
+     - +43.8
+     - 0
+     - +6.7 (shift, FF)
+     - 0
+     - 0 judged
+     - 8,736
+
 Records
 -------
 
@@ -162,3 +173,4 @@ Records
    011-release-1.1
    012-rated-load-on-1.1
    013-release-2.0-layout
+   014-release-2.0
