@@ -92,5 +92,53 @@ differing endpoints in both modes at every corner::
 The abstract LEF was compared with 1.1's in run 013, on the same routed
 DEF; the release run does not hold the 1.1 abstract and did not repeat it.
 
-Not run: DRC judged the command's default sample of 46 of the 228 windows.
-Gate-level timing simulation is not run.
+DRC windows
+-----------
+
+The sign-off command judges DRC on a sample of 46 of the die's 228
+windows, and ``--seed`` draws others. Beside the release, ``--only drc``
+ran on the same GDS with seeds 1 to 6. Every run passed with 0 violations.
+Each window's GDS was mapped to a cell of a 19 by 12 grid by the centre of
+its vias, which gave 46 distinct cells in every run.
+
+.. list-table:: DRC windows of the 2.0 GDS
+   :header-rows: 1
+
+   * - Run
+     - Windows
+     - New
+     - Judged in all
+   * - default draw (run 013)
+     - 46
+     - 46
+     - 46
+   * - seed 1
+     - 46
+     - 34
+     - 80
+   * - seed 2
+     - 46
+     - 18
+     - 98
+   * - seed 3
+     - 46
+     - 18
+     - 116
+   * - seed 4
+     - 46
+     - 18
+     - 134
+   * - seed 5
+     - 46
+     - 7
+     - 141
+   * - seed 6
+     - 46
+     - 12
+     - 153
+
+The other 75 windows were never judged. Most lie along the edges of the die
+and over the state macros. The default draw of the release run
+is the same as run 013's.
+
+Not run: the 75 windows above. Gate-level timing simulation is not run.
