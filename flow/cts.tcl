@@ -199,41 +199,14 @@ foreach scene $scene_names {
   report_clock_skew -scenes $scene
 }
 
-# setup, then hold with the delay cells alone
-repair_timing -setup -setup_margin $setup_margin
-set before {}
+# setup slack at each scan flop's output, for the chain order to weigh its hop lengths against
+set slack_file [open $results/5_1_tree.setup.txt w]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
-}
-repair_hold
-
-detailed_placement
-check_placement -verbose
-global_connect
-
-set hold_count 0
-set hold_area 0.0
-set cell_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP}} {
-    continue
-  }
-  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  set cell_area [expr {$cell_area + $area}]
-  if {![dict exists $before [$inst getName]]} {
-    incr hold_count
-    set hold_area [expr {$hold_area + $area}]
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    set slack [get_property [get_pins [$inst getName]/QN] slack_max]
+    puts $slack_file "[$inst getName] [expr {[string is double -strict $slack] ? [format %.1f $slack] : 1e6}]"
   }
 }
-puts "cts: hold cells $hold_count, [format %.1f $hold_area] um2, [format %.2f [expr {100.0 * $hold_area / $cell_area}]]% of [format %.1f $cell_area] um2"
+close $slack_file
 
-foreach scene $scene_names {
-  foreach delay {max min} {
-    set slacks [lmap path [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1] { $path slack }]
-    set worst [expr {[llength $slacks] ? [format %.1f [expr {[tcl::mathfunc::min {*}$slacks] * 1e12}]] : "none"}]
-    puts "cts: worst $delay slack at $scene $worst ps"
-  }
-}
-
-save_stage 5_cts
+save_stage 5_1_tree

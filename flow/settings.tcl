@@ -116,3 +116,11 @@ set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 set setup_margin 5
 # sign-off extraction read FF hold up to 5 ps worse than the flow's own
 set hold_margin 12
+
+# scan chain order after the clock tree
+# A hop's expected cells count from the hold margin plus the guard, one cell a cell delay short.
+# A hop longer than the free length is taken only from a flop with the setup guard in func at SS.
+set scan_order_guard 1.0
+set scan_order_cell_delay 12.0
+set scan_order_free_length 10.0
+set scan_order_setup_guard 50.0

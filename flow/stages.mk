@@ -51,12 +51,26 @@ $(PNR_DIR)/4_place.odb: $(PNR_DIR)/3_scan.odb $(PNR_DIR)/stamps/place.sha
 
 $(PNR_DIR)/4_place.v $(PNR_DIR)/4_place.def: $(PNR_DIR)/4_place.odb
 
-$(PNR_DIR)/stamps/cts.sha: flow/cts.tcl $(FLOW_COMMON) $(SDC_SHIFT)
+$(PNR_DIR)/stamps/tree.sha: flow/cts.tcl $(FLOW_COMMON) $(SDC_SHIFT)
 	$(content_stamp)
 
-$(PNR_DIR)/5_cts.odb: $(PNR_DIR)/4_place.odb $(PNR_DIR)/stamps/cts.sha
+$(PNR_DIR)/5_1_tree.odb: $(PNR_DIR)/4_place.odb $(PNR_DIR)/stamps/tree.sha
 	$(call run_stage,flow/cts.tcl)
-	@grep '^cts:' $(PNR_DIR)/logs/5_cts.odb.log | grep -v buffered
+	@grep '^cts:' $(PNR_DIR)/logs/5_1_tree.odb.log | grep -v 'buffered\|mean arrival'
+
+$(PNR_DIR)/stamps/scan_order.sha: flow/scan_order.tcl $(FLOW_COMMON) $(SDC_SHIFT)
+	$(content_stamp)
+
+$(PNR_DIR)/5_2_scan.odb: $(PNR_DIR)/5_1_tree.odb $(PNR_DIR)/stamps/scan_order.sha
+	$(call run_stage,flow/scan_order.tcl)
+	@grep '^scan order:' $(PNR_DIR)/logs/5_2_scan.odb.log | grep -v '^scan order: chain'
+
+$(PNR_DIR)/stamps/cts.sha: flow/cts_repair.tcl $(FLOW_COMMON) $(SDC_SHIFT)
+	$(content_stamp)
+
+$(PNR_DIR)/5_cts.odb: $(PNR_DIR)/5_2_scan.odb $(PNR_DIR)/stamps/cts.sha
+	$(call run_stage,flow/cts_repair.tcl)
+	@grep '^cts:' $(PNR_DIR)/logs/5_cts.odb.log | grep -v 'added .* on scan net '
 
 $(PNR_DIR)/stamps/route.sha: flow/route.tcl $(FLOW_COMMON) $(SDC_SHIFT)
 	$(content_stamp)
@@ -80,13 +94,15 @@ $(PNR_DIR)/%.png: $(PNR_DIR)/%.odb flow/picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(PNR_DIR)/$*.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -no_init flow/picture.tcl > $(PNR_DIR)/logs/$*.picture.log 2>&1
 
-.PHONY: floorplan pdn scan place place-report place-picture cts route gds pictures check-floorplan check-floorplan-routed check-floorplan-cases check-clocks check-clocks-cases gds-cases hold-report hold-report-cases
+.PHONY: floorplan pdn scan place place-report place-picture tree scan-order cts route gds pictures check-floorplan check-floorplan-routed check-floorplan-cases check-clocks check-clocks-cases gds-cases hold-report hold-report-cases
 floorplan: $(PNR_DIR)/1_floorplan.odb
 pdn: $(PNR_DIR)/2_pdn.odb
 scan: $(PNR_DIR)/3_scan.odb
 place: $(PNR_DIR)/4_place.odb
 place-report: $(PNR_DIR)/4_place.rpt
 place-picture: $(PNR_DIR)/4_place.png
+tree: $(PNR_DIR)/5_1_tree.odb
+scan-order: $(PNR_DIR)/5_2_scan.odb
 cts: $(PNR_DIR)/5_cts.odb
 route: $(PNR_DIR)/6_final.odb
 gds: $(PNR_DIR)/6_final.gds

@@ -1,1 +1,0 @@
-include = "signoff/wte.limits.toml"
