@@ -199,7 +199,7 @@ dict for {index chain} $chains {
     if {$previous ne "" && [[$inst findITerm SI] getNet] eq [[[$block findInst $previous] findITerm QN] getNet]} {
       set slack [get_property [get_pins $name/SI] slack_min]
       set length [distance $flop($previous,qn) $flop($name,si)]
-      lappend samples [list [expr {$slack - [hop_base $previous $name]}] $length]
+      lappend samples [list [expr {$slack - [hop_base $previous $name]}] $length $previous]
     }
     set previous $name
   }
@@ -227,9 +227,93 @@ set spread [expr {sqrt($spread / $count)}]
 puts [format "scan order: hold model over %d hops, offset %.2f ps, %.3f ps/um, residual %.2f ps" \
   $count $hold_offset $hold_slope $spread]
 
+# each flop's own offset, from the hop it launches as stitched, since its clock to output follows
+# the functional load on its output
+foreach name [array names flop *,leaf] {
+  set flop([lindex [split $name ,] 0],offset) $hold_offset
+}
+foreach sample $samples {
+  lassign $sample y x launch
+  set flop($launch,offset) [expr {$y - $hold_slope * $x}]
+}
+
 proc hop_slack {launch capture} {
-  expr {[hop_base $launch $capture] + $::hold_offset
+  expr {[hop_base $launch $capture] + $::flop($launch,offset)
         + $::hold_slope * [distance $::flop($launch,qn) $::flop($capture,si)]}
+}
+
+# a hop longer than the free length slows its flop's functional paths
+proc length_allowed {launch length} {
+  expr {$length <= $::scan_order_free_length
+        || $::flop($launch,setup) - $::scan_order_setup_per_um * ($length - $::scan_order_free_length) >= $::scan_order_setup_reserve}
+}
+
+# one hop's cost inside a part: cells first, then length
+proc edge_cost {launch capture} {
+  if {![info exists ::edge($launch,$capture)]} {
+    set length [distance $::flop($launch,qn) $::flop($capture,si)]
+    set cost [expr {$::scan_order_cell_length * [hop_cells [hop_slack $launch $capture]] + $length}]
+    if {![length_allowed $launch $length]} {
+      set cost [expr {$cost + 1e6}]
+    }
+    set ::edge($launch,$capture) $cost
+  }
+  return $::edge($launch,$capture)
+}
+
+# walk through a part from its entry to its exit, nearest first, then single flops moved while the
+# walk gets cheaper
+proc walk_part {entry exit names} {
+  set rest [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $names $entry] $exit]
+  set walk [list $entry]
+  set here $entry
+  while {[llength $rest]} {
+    set nearest ""
+    set nearest_length 1e12
+    foreach name $rest {
+      set length [distance $::flop($here,qn) $::flop($name,si)]
+      if {$length < $nearest_length} {
+        set nearest $name
+        set nearest_length $length
+      }
+    }
+    lappend walk $nearest
+    set rest [lsearch -all -inline -not -exact $rest $nearest]
+    set here $nearest
+  }
+  if {$exit ne $entry} {
+    lappend walk $exit
+  }
+  set count [llength $walk]
+  for {set pass 0} {$pass < 3 && $count > 3} {incr pass} {
+    set improved 0
+    for {set from 1} {$from < $count - 1} {incr from} {
+      set before [lindex $walk [expr {$from - 1}]]
+      set moved [lindex $walk $from]
+      set after [lindex $walk [expr {$from + 1}]]
+      set gain [expr {[edge_cost $before $moved] + [edge_cost $moved $after] - [edge_cost $before $after]}]
+      set shorter [lreplace $walk $from $from]
+      set best_to -1
+      set best_delta 0.0
+      for {set to 1} {$to < $count - 1} {incr to} {
+        set a [lindex $shorter [expr {$to - 1}]]
+        set b [lindex $shorter $to]
+        set delta [expr {[edge_cost $a $moved] + [edge_cost $moved $b] - [edge_cost $a $b] - $gain}]
+        if {$delta < $best_delta - 1e-6} {
+          set best_delta $delta
+          set best_to $to
+        }
+      }
+      if {$best_to >= 0} {
+        set walk [linsert $shorter $best_to $moved]
+        set improved 1
+      }
+    }
+    if {!$improved} {
+      break
+    }
+  }
+  return $walk
 }
 
 # cells a hop is expected to take
@@ -260,7 +344,7 @@ proc part_features {flops} {
   set y 0.0
   foreach name $flops {
     set late_min [expr {min($late_min, $::flop($name,late))}]
-    set early_max [expr {max($early_max, $::flop($name,early))}]
+    set early_max [expr {max($early_max, $::flop($name,early) + $::flop($name,offset))}]
     set x [expr {$x + [lindex $::flop($name,si) 0]}]
     set y [expr {$y + [lindex $::flop($name,si) 1]}]
   }
@@ -272,13 +356,13 @@ proc part_features {flops} {
 proc order_cost {order} {
   upvar 1 parts parts
   set cells [hop_cells [expr {$::in_offset - $parts([lindex $order 0],late)}]]
-  incr cells [hop_cells [expr {$::out_offset + $parts([lindex $order end],early)}]]
+  incr cells [hop_cells [expr {$::out_offset + $parts([lindex $order end],early) - $::hold_offset}]]
   set length 0.0
   foreach a [lrange $order 0 end-1] b [lrange $order 1 end] {
     incr cells $parts($a,$b,cells)
     set length [expr {$length + $parts($a,$b,length)}]
   }
-  expr {1000.0 * $cells + $length}
+  expr {$::scan_order_cell_length * $cells + $length}
 }
 
 proc order_parts {count} {
@@ -289,7 +373,7 @@ proc order_parts {count} {
         continue
       }
       set pin [common_pin $parts($a,leaf) $parts($b,leaf)]
-      set slack [expr {$parts($a,early) - $parts($b,late) + [credit_at $pin] + $::hold_offset}]
+      set slack [expr {$parts($a,early) - $parts($b,late) + [credit_at $pin]}]
       set parts($a,$b,cells) [hop_cells $slack]
       set parts($a,$b,length) [distance $parts($a,centre) $parts($b,centre)]
     }
@@ -444,7 +528,7 @@ dict for {domain indices} $domain_chains {
       set best_cost 1e12
       if {$next eq ""} {
         foreach name $exits {
-          set cost [expr {1000.0 * [hop_cells [expr {$out_offset + $flop($name,early)}]] - $flop($name,early)}]
+          set cost [expr {$::scan_order_cell_length * [hop_cells [expr {$out_offset + $flop($name,early)}]] - $flop($name,early)}]
           if {$cost < $best_cost} {
             set best [list $name ""]
             set best_cost $cost
@@ -454,8 +538,8 @@ dict for {domain indices} $domain_chains {
         foreach name $exits {
           foreach following $parts($next,flops) {
             set length [distance $flop($name,qn) $flop($following,si)]
-            set cost [expr {1000.0 * [hop_cells [hop_slack $name $following]] + $length}]
-            if {$length > $scan_order_free_length && $flop($name,setup) < $scan_order_setup_guard} {
+            set cost [expr {$::scan_order_cell_length * [hop_cells [hop_slack $name $following]] + $length}]
+            if {![length_allowed $name $length]} {
               set cost [expr {$cost + 1e6}]
             }
             if {$cost < $best_cost} {
@@ -466,26 +550,7 @@ dict for {domain indices} $domain_chains {
         }
       }
       lassign $best exit following
-      set rest [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $names $entry] $exit]
-      set walk [list $entry]
-      set here $entry
-      while {[llength $rest]} {
-        set nearest ""
-        set nearest_length 1e12
-        foreach name $rest {
-          set length [distance $flop($here,qn) $flop($name,si)]
-          if {$length < $nearest_length} {
-            set nearest $name
-            set nearest_length $length
-          }
-        }
-        lappend walk $nearest
-        set rest [lsearch -all -inline -not -exact $rest $nearest]
-        set here $nearest
-      }
-      if {$exit ne $entry} {
-        lappend walk $exit
-      }
+      set walk [walk_part $entry $exit $names]
       lappend chain {*}$walk
       set entry $following
     }
@@ -501,7 +566,9 @@ dict for {domain indices} $domain_chains {
     }
     incr domain_cells $cells
     dict set new_chains $index $chain
-    puts "scan order: chain $index in $domain, $chain_length flops over [llength $order] leaf parts, $cells cells expected"
+    puts [format "scan order: chain %d in %s, %d flops over %d leaf parts, %d cells expected, first and last flop %+.1f and %+.1f ps from the mean arrival" \
+      $index $domain $chain_length [llength $order] $cells [expr {$flop([lindex $chain 0],late) - $domain_mean}] \
+      [expr {$flop([lindex $chain end],late) - $domain_mean}]]
   }
   incr predicted_cells $domain_cells
   puts "scan order: $domain, [dict size $leaf_flops] leaf nets, [llength $indices] chains, mean arrival [format %.1f $domain_mean] ps, $domain_cells cells expected"
@@ -576,6 +643,7 @@ puts "scan order: $removed buffers removed that drove only old scan inputs"
 estimate_parasitics -placement
 set kinds {leaf sibling further port_in port_out}
 foreach kind $kinds {
+  set error($kind) 0.0
   set hops($kind) 0
   set short($kind) 0
   set worst($kind) 1e9
@@ -609,11 +677,12 @@ dict for {index chain} $new_chains {
       set kind further
     }
     count_hop $kind $slack
+    set error($kind) [expr {$error($kind) + abs($slack - [hop_slack $a $b])}]
   }
 }
 foreach kind $kinds {
-  puts [format "scan order: %-8s hops %5d, below the %d ps margin %4d, worst %.1f ps" \
-    $kind $hops($kind) $hold_margin $short($kind) $worst($kind)]
+  puts [format "scan order: %-8s hops %5d, below the %d ps margin %4d, worst %.1f ps, model off by %.1f ps on average" \
+    $kind $hops($kind) $hold_margin $short($kind) $worst($kind) [expr {$hops($kind) ? $error($kind) / $hops($kind) : 0.0}]]
 }
 puts [format "scan order: flop to flop hop length %.0f um, %.0f um as stitched at placement" $new_length $old_length]
 

@@ -119,8 +119,12 @@ set hold_margin 12
 
 # scan chain order after the clock tree
 # A hop's expected cells count from the hold margin plus the guard, one cell a cell delay short.
-# A hop longer than the free length is taken only from a flop with the setup guard in func at SS.
+# An expected cell weighs as much as the cell length of hop wire, which keeps the chains within the
+# wire length budget. Beyond the free length a hop costs its flop about 1 ps of SS func setup per
+# micron, and is taken only where the flop keeps the setup reserve.
 set scan_order_guard 1.0
 set scan_order_cell_delay 12.0
-set scan_order_free_length 10.0
-set scan_order_setup_guard 50.0
+set scan_order_cell_length 20.0
+set scan_order_free_length 5.0
+set scan_order_setup_per_um 1.0
+set scan_order_setup_reserve 30.0
