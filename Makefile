@@ -24,6 +24,7 @@ include tools/tools.mk
 include flow/stages.mk
 include flow/handoff.mk
 include flow/picture.mk
+include flow/trace.mk
 include tests/unit.mk
 include tests/regress.mk
 
@@ -91,9 +92,9 @@ echo "own checks:"; cat build/logs/own-checks.log; \
 exit $$status
 endef
 
-OWN_CHECKS := own-checks check-floorplan-routed check-clocks hold-report handoff
+OWN_CHECKS := own-checks check-floorplan-routed check-clocks hold-report chain-picture handoff
 OWN_CHECK_CASES := own-checks-cases check-floorplan check-floorplan-cases check-clocks-cases hold-report-cases \
-  csr-hold csr-hold-cases wrappers-fault lec-fault gds-cases floorplan-picture handoff-cases abstract-compare-cases
+  csr-hold csr-hold-cases wrappers-fault lec-fault gds-cases floorplan-picture handoff-cases abstract-compare-cases chain-picture-cases
 
 # the sign-off command, and the project's own checks, which it does not make
 signoff: $(SIGNOFF_INPUTS)

@@ -160,6 +160,34 @@ proc classify {inst} {
   return "other"
 }
 
+# scan hops to and from the chain ports, reported beside the classes
+proc scan_port_hop {inst} {
+  set pending [list $inst]
+  while {[llength $pending]} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set net [output_net $current]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        return scan_out
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [is_buffer [$iterm getInst]]} {
+        lappend pending [$iterm getInst]
+      }
+    }
+  }
+  if {[chain_source $inst] eq "port"} {
+    return scan_in
+  }
+  return ""
+}
+
+set port_hops {scan_in 0 scan_out 0}
 set cell_area 0.0
 set classes {}
 foreach class {"cross-domain" "macro pins" "port inputs" "scan shift" "other"} {
@@ -175,6 +203,12 @@ foreach inst [$block getInsts] {
     continue
   }
   set class [classify $inst]
+  if {$class in {"scan shift" "other"}} {
+    set port [scan_port_hop $inst]
+    if {$port eq "scan_in" && $class eq "scan shift" || $port eq "scan_out"} {
+      dict incr port_hops $port
+    }
+  }
   lassign [dict get $classes $class] count class_area
   dict set classes $class [list [incr count] [expr {$class_area + [area $inst]}]]
 }
@@ -190,6 +224,8 @@ dict for {class figures} $classes {
 }
 set share [expr {100.0 * $total_area / $cell_area}]
 puts [format "hold: %-14s %8d %10.1f" total $total_count $total_area]
+puts [format "hold: port hops of the chains, %d cells on scan_in hops (scan shift), %d on scan_out hops" \
+  [dict get $port_hops scan_in] [dict get $port_hops scan_out]]
 puts [format "hold: %.2f%% of %.1f um2 of standard cells, budget %.1f%%" $share $cell_area $budget_pct]
 if {$share >= $budget_pct} {
   puts "FAIL: hold cells take [format %.2f $share]% of the standard-cell area"
