@@ -413,3 +413,69 @@ fixed or explained in release 1.1.
        capture side (early, with common-path credit), sign-off on the launch
        side (late). The integration notes state it for the chip's timer.
      - run 010
+
+Review of release 2.1
+---------------------
+
+The plan for release 2.1, the scan chains ordered along the clock tree to
+recover the scan-shift hold cells, was reviewed against the requirements,
+the 2.0 flow and its run records in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - Ordering by clock arrival ignores the derate on the unshared clock
+       path. Two sibling leaves at equal arrival lose about 3 ps at FF, so
+       a hop of 15 ps falls below the 12 ps margin and still takes a cell.
+       A tenth of 2,346 cells is not supported.
+     - serious
+     - The chain order stage picks hops by the flow's FF hold slack with
+       the common-path credit, from arrivals, credits and a fitted offset
+       for each launching flip-flop. The trace on 2.0 gives each scan hop's
+       last common clock pin and derate loss, and derives the expected
+       count (284 hops at the best cut) from the leaf crossings and port
+       hops.
+     - trace table, run 015; hold report by class on the 2.1 layout,
+       run 016
+   * - A2
+     - The scan input hangs on ``QN``, which also drives the functional
+       loads, so a longer hop slows a 1 GHz path, and setup repair then adds
+       buffers on scan nets.
+     - serious
+     - A hop longer than 5 um is taken only where the launching flip-flop
+       keeps 30 ps of SS ``func`` setup slack at 1 ps per micron, and an
+       expected cell weighs as much as 20 um of hop. The flow reports SS
+       ``func`` WNS and TNS after the reconnection and before repair, and
+       every cell that setup repair adds on a scan net.
+     - flow report of the clock tree stage; sign-off slack and wire
+       length, run 016
+   * - A3
+     - A chain run strictly from later to earlier flip-flops starts at its
+       latest one, so each ``scan_in`` hop needs two or three more cells.
+     - minor
+     - The start and end parts of each chain are chosen with the port hops'
+       own fitted slack, and the flow and the hold report list the port hops
+       on lines of their own.
+     - flow report of the chain order stage; hold report, run 016
+   * - A4
+     - Reusing the placement stitching after port buffering would destroy
+       the ``scan_out`` buffer and strand the ``scan_in`` buffer.
+     - minor
+     - The new stage reconnects only flip-flop to flip-flop scan inputs.
+       Each chain keeps the net its ``scan_in`` buffer drives and its
+       ``scan_out`` buffer, whose input moves to the new last flip-flop.
+     - scan shift simulation and the floorplan check of chains and ports
+       on the routed layout, run 016
+   * - A5
+     - A lockup latch fails the floorplan check and the chain walks.
+     - minor
+     - No lockup latch: every chain stays in one domain, as the stage
+       checks before it reorders.
+     - floorplan check on the 2.1 layout, run 016

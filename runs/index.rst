@@ -154,6 +154,28 @@ give the cause and fix of each run that decided something.
      - 0 judged
      - 8,736
 
+   * - 15, scan-shift hold trace on 2.0
+     - 1113316 (on the layout of run 014)
+     - trace of every scan hop of the 2.0 layout, flow against sign-off
+       on the scan inputs
+     -
+     -
+     -
+     -
+     -
+     -
+
+   * - 16, layout of release 2.1
+     - a242fec (trace and pictures 1113316)
+     - chain order after the clock tree, RTL to GDS, sign-off with
+       ``--record`` PASS, own checks, hand-off, abstract against 2.0's
+     - +41.6
+     - 0
+     - +9.0 (shift, FF)
+     - 0
+     - 0 judged
+     - 8,607
+
 Records
 -------
 
@@ -174,3 +196,5 @@ Records
    012-rated-load-on-1.1
    013-release-2.0-layout
    014-release-2.0
+   015-scan-hold-trace
+   016-release-2.1-layout

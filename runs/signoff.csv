@@ -6,19 +6,19 @@ wte,bench_flush_cycles,235
 wte,bench_packet_bits_mean,23.6
 wte,bench_trace_beats_per_cycle,1
 wte,bench_window_sync_beats,44
-wte,cell_area_um2,8735.53
+wte,cell_area_um2,8607.13
 wte,core_area_um2,19894.1
 wte,die_area_um2,21167.4
 wte,excepted_endpoints,46
 wte,exceptions,10
-wte,hold_slack_ns,0.00673
+wte,hold_slack_ns,0.008993
 wte,max_delays_ns,1
 wte,period_ns,1
-wte,power_mw,91.3961
-wte,setup_slack_ns,0.043768
+wte,power_mw,91.3862
+wte,setup_slack_ns,0.041603
 wte,synth_cells,51518
 wte,timed_endpoints,44532
-wte,wire_length_um,347536
+wte,wire_length_um,349978
 wte_eco1,bench_cycles,7066
 wte_eco1,bench_dropped_packets,0
 wte_eco1,bench_events_per_cycle,4
