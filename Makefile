@@ -25,6 +25,7 @@ include flow/stages.mk
 include flow/handoff.mk
 include flow/picture.mk
 include flow/trace.mk
+include flow/drc.mk
 include tests/unit.mk
 include tests/regress.mk
 

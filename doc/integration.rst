@@ -153,7 +153,8 @@ their own. ``HANDOFF_SOURCE`` names the layout and ``HANDOFF_DIR`` the folder,
 by default the routed layout and ``build/wte/handoff``. Release 1.1 was
 handed off from the ECO layout by ``make eco-handoff`` at tag ``v1.1``.
 Release 2.0 hands off the same abstract as 1.1: the same size, pins, pin
-shapes, layers and obstructions (``make abstract-compare``, run 013). Every
+shapes, layers and obstructions (``make abstract-compare``, run 013), and
+release 2.1 the same as 2.0 (run 016). Every
 timing file is written in
 a session of its own with one corner loaded, because with several corners
 loaded a timing view takes the slow corner's clock-to-output at the fast one.
@@ -167,45 +168,47 @@ loaded a timing view takes the slow corner's clock-to-output at the fast one.
    * - ``wte.odb``
      - routed database, in the layout tool's own format
      - run 009 (release 1.0), release 1.1 hand-off, runs 013 and 014
-       (release 2.0)
+       (release 2.0), run 016 (release 2.1)
    * - ``wte.def``
      - routed layout as DEF, for tools that read the kit's LEF files
      - run 009 (release 1.0), release 1.1 hand-off, runs 013 and 014
-       (release 2.0)
+       (release 2.0), run 016 (release 2.1)
    * - ``wte.gds``
      - merged layout with the cells' GDS, for the chip's stream-out. The
        two SRAM masters are empty cells, because the kit has no layout for
        them.
      - run 009 (release 1.0), release 1.1 hand-off, runs 013 and 014
-       (release 2.0)
+       (release 2.0), run 016 (release 2.1)
    * - ``wte.lef``
      - abstract for placement and routing at the chip level, with the pins
        and a blockage on every occupied layer
      - run 009 (release 1.0), release 1.1 hand-off, runs 013 and 014
-       (release 2.0)
+       (release 2.0), run 016 (release 2.1)
    * - ``wte.v``
      - routed netlist with the clock trees, scan chains and hold buffers
      - run 009 (release 1.0), release 1.1 hand-off, runs 013 and 014
-       (release 2.0)
+       (release 2.0), run 016 (release 2.1)
    * - ``wte.ss.spef``, ``wte.tt.spef``, ``wte.ff.spef``
      - parasitics of the routed layout at each corner
      - run 009 (release 1.0), release 1.1 hand-off, runs 013 and 014
-       (release 2.0)
+       (release 2.0), run 016 (release 2.1)
    * - ``wte_func.ss.sdc`` and the like, for ``func`` and ``shift`` at
        ``ss``, ``tt`` and ``ff``
      - constraints of one mode at one corner, standing alone, for timing the
        block from its netlist or DEF and its SPEF
-     - release 1.1 hand-off, runs 013 and 014 (release 2.0)
+     - release 1.1 hand-off, runs 013 and 014 (release 2.0), run 016
+       (release 2.1)
    * - ``wte_func.ss.lib`` and the like, for ``func`` and ``shift`` at
        ``ss``, ``tt`` and ``ff``
      - timing view of one mode at one corner, cell ``wte`` in library
        ``wte_func_ss`` and so on
-     - release 1.1 hand-off, runs 013 and 014 (release 2.0)
+     - release 1.1 hand-off, runs 013 and 014 (release 2.0), run 016
+       (release 2.1)
 
 The constraints and timing views of run 009 came from earlier rules. Their
 port budgets were resolved by the layout tool's timer, the shift files held
 ``scan_en`` at its port, and the functional views kept arcs at the raw
-resets. The files of releases 1.1 and 2.0 are made by the rules described
+resets. The files of releases 1.1, 2.0 and 2.1 are made by the rules described
 below, and ``make handoff`` at tag ``v1.1`` makes release 1.0's the same
 way.
 
@@ -314,10 +317,20 @@ warns only that the fill and tap cells in the netlist have no timing model.
      - 4547.161 / 25.168
      - 4655.552 / 13.117
      - 4713.969 / 6.445
+   * - 2.1
+     - func
+     - 38.514 / 24.545
+     - 236.342 / 17.557
+     - 291.079 / 10.586
+   * - 2.1
+     - shift
+     - 4550.373 / 20.553
+     - 4662.751 / 16.265
+     - 4722.907 / 9.068
 
 The 1.0 rows come from the release 1.1 hand-off rules on the 1.0 layout, and
-the 1.1 rows from the release 1.1 hand-off, and the 2.0 rows from runs 013
-and 014, which gave the same figures. ``HANDOFF_STA_SDC`` times other
+the 1.1 rows from the release 1.1 hand-off, the 2.0 rows from runs 013
+and 014, which gave the same figures, and the 2.1 rows from run 016. ``HANDOFF_STA_SDC`` times other
 constraints in place of the hand-off's, with ``{mode}`` and ``{corner}`` in
 the path, and ``HANDOFF_STA_NAME`` keeps their reports apart. Given the files
 of the earlier rules on the 1.0 layout, the target failed at every mode and

@@ -1143,3 +1143,74 @@ Depth 2 is chosen. A step of one entry in all four queues costs 2,000 to
 2,600 cells, against about 1,300 in 1.0, because each entry now has its
 append path. Release 1.0 had 48,888 cells and 53.9% at depth 4.
 
+
+Release 2.1
+-----------
+
+Release 2.1 is the 2.0 RTL in the 2.0 layout frame, with its scan chains
+ordered along the clock tree. The RTL, both modes' constraints, the outline,
+pins, macro places, power grid, and the sixteen chains' ports, domains and
+lengths stay those of 2.0, so function and the abstract seen by the chip are
+unchanged. Only the netlist's scan connections, hold cells and the repairs
+that follow them differ.
+
+In 2.0 the chains are stitched at global placement, before the clock tree
+exists, and a hop crosses between leaf nets wherever location puts it. A
+scan hop carries no logic, so its FF hold slack before repair is about
+17.5 ps within one leaf net, against the 12 ps repair margin. The timer
+credits only the clock path that launch and capture share. Below their last
+common pin the launch clock is derated early and the capture clock late, so
+a hop between sibling leaves loses about 2.5 ps and a hop between branches
+further up about 6 ps, and a nominal arrival difference adds to either.
+Crossings held 2,227 of 2.0's 2,346 scan-shift hold cells.
+
+The flow therefore orders the chains once the tree is built, in a stage
+between the clock tree and its repair:
+
+- The leaf nets of each domain are taken in the tree's order and cut into
+  the chains' 2.0 lengths, so that each chain covers neighbouring branches.
+  A chain cuts through a leaf net where its length ends.
+- Within a chain, the flip-flops of one leaf net are consecutive. The order
+  of the leaf parts and the flip-flops that leave and enter each part are
+  chosen by the flow's FF hold slack of each hop, computed from the clock
+  arrivals, the common-path credit at the last common pin and an offset for
+  each launching flip-flop fitted on the placed hops.
+- A hop expected to need a cell weighs as much as 20 um of hop wire. A hop
+  longer than 5 um is taken only from a flip-flop that keeps 30 ps of SS
+  ``func`` setup slack at about 1 ps per micron, because the scan input
+  hangs on ``QN``, which also drives the functional loads.
+- The first and last flip-flops of each chain are chosen with the port hops'
+  own slack, and every chain starts and ends within 4 ps of its domain's
+  mean clock arrival.
+- The ``scan_in`` buffer's net feeds the new first flip-flop, and the
+  ``scan_out`` buffer takes the new last one. No chain crosses a domain, and
+  there is no lockup latch.
+
+The hold margin stays at 12 ps and the hold uncertainty at 10 ps, because
+sign-off reads up to 10.7 ps less than the flow's placement estimate on
+some scan inputs.
+
+.. list-table:: Release 2.1 against 2.0
+   :header-rows: 1
+
+   * - Figure
+     - 2.0
+     - 2.1
+   * - scan-shift hold cells
+     - 2,346 (139.9 um2)
+     - 91 (5.5 um2)
+   * - all hold cells
+     - 4,406 (310.8 um2)
+     - 2,175 (177.6 um2)
+   * - standard-cell area
+     - 8,735.5 um2
+     - 8,607.1 um2
+   * - routed utilization
+     - 56.61%
+     - 55.97%
+   * - total wire length
+     - 347,536 um
+     - 349,978 um
+   * - setup at SS in ``func``
+     - +43.8 ps
+     - +41.6 ps
