@@ -176,6 +176,17 @@ give the cause and fix of each run that decided something.
      - 0 judged
      - 8,607
 
+   * - 17, release 2.1
+     - 729272c, clean checkout
+     - ``make release``: RTL to GDS, sign-off ``--release`` PASS, own
+       checks with their bad inputs, hand-off
+     - +41.6
+     - 0
+     - +9.0 (shift, FF)
+     - 0
+     - 0 judged
+     - 8,607
+
 Records
 -------
 
@@ -198,3 +209,4 @@ Records
    014-release-2.0
    015-scan-hold-trace
    016-release-2.1-layout
+   017-release-2.1
