@@ -85,6 +85,33 @@ cost it 1.6 ps, and the other 31.6 ps of TNS come from the same kind of
 load on other launching flops. The flow's SS ``func`` setup slack after
 routing is +36.8 ps (2.0: +28.5 ps).
 
+Global route
+------------
+
+The route stage runs global routing, repair on its estimate and detailed
+routing in one session of about three minutes, so each layout was judged
+on its global-route figures before its routed ones were read. The release
+layout against 2.0's, both from the route stage's log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - At global route
+     - 2.0
+     - 2.1
+   * - overflow after rip-up
+     - 0 (98 tracks short on first routes)
+     - 0 (112 tracks short on first routes)
+   * - global-route wire length
+     - 465,453 um
+     - 467,676 um (+0.48%)
+   * - SS ``func`` WNS before the repair at global route
+     - +30.8 ps
+     - +37.0 ps
+   * - routed wire length (sign-off)
+     - 347,536 um
+     - 349,978 um (+0.70%)
+
 Hold cells
 ----------
 
