@@ -212,3 +212,82 @@ The pictures ``runs/layout.png``, ``runs/floorplan.png`` and
 ``runs/chains-2.1.png`` are of this layout, and ``runs/chains-2.0.png`` of
 the layout of run 014. In 2.0 each chain fills a vertical stripe, and in
 2.1 each chain follows a group of clock branches.
+
+DRC windows
+-----------
+
+The sign-off command's ``drc`` check judges 46 of the die's 228 windows
+(a grid of 19 by 12 windows of 9.686 x 9.585 um), drawn from a seed. On
+the 2.1 GDS the default draw and further seeds ran with ``--only drc
+--seed N``, two or three threads each, 31 to 48 minutes a run. Seeds 18,
+20, 21, 24, 25 and 30 to 34 were started and stopped once their windows
+were written, because a seed's draw is fixed, so they count as drawn but
+not judged. ``make drc-windows`` places each judged window by its vias,
+counts the windows over all runs and lists the windows never judged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seeds, in order
+     - New windows
+     - Judged so far
+   * - default, 1 to 6
+     - 46, 35, 19, 17, 18, 7, 12
+     - 154
+   * - 7 to 17
+     - 6, 5, 5, 5, 1, 2, 5, 2, 2, 1, 1
+     - 189
+   * - 18 (drawn), 19, 20 and 21 (drawn)
+     - 0, 1, 0, 0
+     - 190
+   * - 22, 23, 24 and 25 (drawn)
+     - 3, 2, 0, 0
+     - 195
+   * - 26 to 29
+     - 2, 1, 1, 1
+     - 200
+   * - 30, 31, 32 (drawn)
+     - 0, 0, 0
+     - 200
+
+Every judged run passed with 0 violations, beside 19,805 to 22,061 markers
+in the 14 rules that stock blocks break too, which the command does not
+judge. Seeds 30, 31 and 32 are three draws in a row that hold no window
+not judged before, so the sampling stopped there. Seed 33 would add one
+more (column 4, row 4, over the state macros of lanes 0 and 1), and seed
+34 none.
+
+The same draws of seeds up to 6 count 154 windows here, where run 014
+counted 153 for the 2.0 GDS with an earlier count that placed a window by
+the centre of its vias. A window at a column boundary with vias on only
+V1 to V3 can fall either way, and the draw depends on the seed alone, so
+2.0's figure was most likely one low.
+
+Over 25 judged runs, 200 of the 228 windows were judged and 28 never
+were (``make drc-windows``)::
+
+    drc_windows: PASS 25 runs with 0 violations
+    200 of 228 windows judged, 28 never judged
+
+.. list-table:: Windows never judged on the 2.1 GDS (column, row from the lower left)
+   :header-rows: 1
+
+   * - Place
+     - Windows
+   * - over the state macros
+     - 13: (0,1) (0,2) (4,2) (5,2) (14,2) (18,2) (0,3) (4,3) (9,3) (13,3)
+       (18,3) (4,4) (14,4)
+   * - over the output FIFO macros
+     - 6: (18,8) (15,9) (18,9) (18,10) (15,11) (18,11)
+   * - top edge
+     - 4: (1,11) (2,11) (3,11) (4,11)
+   * - corners
+     - 3: lower left (0,0), lower right (18,0), upper left (0,11)
+   * - bottom edge
+     - 1: (13,0)
+   * - core
+     - 1: (16,9)
+
+A window spans x from 9.686 c to 9.686 (c+1) um and y from 9.585 r to
+9.585 (r+1) um. The macros are empty cells in the GDS, so a window over one
+judges only the routing and the power grid above it.
