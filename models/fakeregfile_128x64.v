@@ -15,20 +15,22 @@ module fakeregfile_128x64 (
   reg [63:0] read_word;
 
   // a read and a write of one address on coinciding edges return X, whichever edge is seen first
-  time          read_time = {64{1'b1}};
+  // Edges are compared in real time, because $time rounds to whole ns and would take two edges a
+  // core period apart as coinciding at other periods.
+  realtime      read_time = -1.0;
   reg   [6:0]  read_addr = 0;
   integer       read_serial = 0;
   reg           read_collided = 1'b0;
-  time          write_time = {64{1'b1}};
+  realtime      write_time = -1.0;
   reg   [6:0]  write_addr = 0;
   integer       collided_serial = -1;
 
   always @(posedge wclk) begin
     if (wen_in) begin
       memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
-      write_time = $time;
+      write_time = $realtime;
       write_addr = waddr_in;
-      if (read_time == $time && read_addr == waddr_in)
+      if (read_time == $realtime && read_addr == waddr_in)
         collided_serial <= read_serial + 1;
     end
   end
@@ -36,9 +38,9 @@ module fakeregfile_128x64 (
   always @(posedge rclk) begin
     if (ren_in) begin
       read_word <= memory[raddr_in];
-      read_collided <= write_time == $time && write_addr == raddr_in;
+      read_collided <= write_time == $realtime && write_addr == raddr_in;
       read_serial <= read_serial + 1;
-      read_time = $time;
+      read_time = $realtime;
       read_addr = raddr_in;
     end
   end

@@ -75,6 +75,36 @@ module wrappers_tb;
     .rd_data (fifo_rd_data)
   );
 
+  // memories on edges less than 1 ns apart
+  logic        edge_clk = 1'b0;
+  logic        edge_read_clk = 1'b0;
+  logic        edge_rd_en = 1'b0;
+  logic        edge_wr_en = 1'b0;
+  logic [63:0] edge_wr_data = '0;
+  logic [63:0] edge_state_data;
+  logic [63:0] edge_fifo_data;
+
+  wte_sram_64x64 u_state_edges (
+    .clk     (edge_clk),
+    .rd_en   (edge_rd_en),
+    .rd_addr (6'd9),
+    .rd_data (edge_state_data),
+    .wr_en   (edge_wr_en),
+    .wr_addr (6'd9),
+    .wr_data (edge_wr_data)
+  );
+
+  wte_sram_128x64 u_fifo_edges (
+    .wr_clk  (edge_clk),
+    .wr_en   (edge_wr_en),
+    .wr_addr (7'd9),
+    .wr_data (edge_wr_data),
+    .rd_clk  (edge_read_clk),
+    .rd_en   (edge_rd_en),
+    .rd_addr (7'd9),
+    .rd_data (edge_fifo_data)
+  );
+
   // clock gate and mux
   logic gate_enable = 1'b0;
   logic gate_test_enable = 1'b0;
@@ -258,6 +288,47 @@ module wrappers_tb;
     check(reset_out === 1'b0, "reset assertion through after two edges");
   endtask
 
+  // separate edges that fall in one whole ns must not count as one edge
+  task automatic pulse(ref logic clk, input realtime at);
+    #(at - $realtime);
+    clk = 1'b1;
+    #0.05 clk = 1'b0;
+  endtask
+
+  task automatic test_close_edges();
+    realtime base = $ceil($realtime) + 10.0;
+    edge_wr_en = 1'b1;
+    edge_wr_data = 64'h0a0a_0b0b_0c0c_0d0d;
+    pulse(edge_clk, base + 0.504);
+    edge_wr_en = 1'b0;
+    edge_rd_en = 1'b1;
+    pulse(edge_clk, base + 1.496);
+    edge_rd_en = 1'b0;
+    #0.1;
+    check(edge_state_data === 64'h0a0a_0b0b_0c0c_0d0d, "state read one edge after its write, both in one whole ns");
+    edge_rd_en = 1'b1;
+    pulse(edge_clk, base + 10.504);
+    edge_rd_en = 1'b0;
+    edge_wr_en = 1'b1;
+    edge_wr_data = 64'h1212_3434_5656_7878;
+    pulse(edge_clk, base + 11.496);
+    edge_wr_en = 1'b0;
+    edge_rd_en = 1'b1;
+    pulse(edge_clk, base + 13.0);
+    edge_rd_en = 1'b0;
+    #0.1;
+    check(edge_state_data === 64'h1212_3434_5656_7878, "state read after a write that followed a read in one whole ns");
+    edge_wr_en = 1'b1;
+    edge_wr_data = 64'h2323_4545_6767_8989;
+    pulse(edge_clk, base + 20.6);
+    edge_wr_en = 1'b0;
+    edge_rd_en = 1'b1;
+    pulse(edge_read_clk, base + 21.4);
+    edge_rd_en = 1'b0;
+    #0.1;
+    check(edge_fifo_data === 64'h2323_4545_6767_8989, "fifo read 0.8 ns after its write, both in one whole ns");
+  endtask
+
   initial begin
     #1000;
     $display("FAIL watchdog");
@@ -271,6 +342,7 @@ module wrappers_tb;
     test_clock_gate();
     test_clock_mux();
     test_synchronizers();
+    test_close_edges();
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1);
     $finish;
