@@ -71,15 +71,28 @@ wrappers-sim: $(WRAPPER_SOURCES)
 	$(SIM) sim $(WRAPPER_SOURCES) --top wrappers_tb --seed 1 > $(WRAPPER_DIR)/sim.log 2>&1; status=$$?; \
 	  tail -3 $(WRAPPER_DIR)/sim.log; exit $$status
 
-# the test must fail on a state macro model that returns old data during a write
-WRAPPER_FAULT_SOURCES := $(filter-out models/fakeregfile_64x64.v,$(WRAPPER_SOURCES)) tests/cases/fakeregfile_64x64_read_first.v
+# The test must fail on each wrong macro model under tests/cases (one that returns old data during a
+# write, one that compares edge times in whole ns), and with every check that the case's .fails file
+# names, so that a build error or a crash does not count as the expected failure.
+WRAPPER_FAULT_CASES := read_first whole_ns
 
 .PHONY: wrappers-fault
-wrappers-fault: $(WRAPPER_FAULT_SOURCES)
+wrappers-fault: $(WRAPPER_SOURCES) $(wildcard tests/cases/fakeregfile_*.v tests/cases/wrappers_*.fails)
 	@mkdir -p $(WRAPPER_DIR)
-	@if $(SIM) sim $(WRAPPER_FAULT_SOURCES) --top wrappers_tb --seed 1 > $(WRAPPER_DIR)/fault.log 2>&1; then \
-	  echo "wrappers-fault: the wrong model passed"; exit 1; \
-	else grep -E '^FAIL|failed' $(WRAPPER_DIR)/fault.log; echo "wrappers-fault: the wrong model failed, as it must"; fi
+	@for case in $(WRAPPER_FAULT_CASES); do \
+	  sources="$(filter-out models/fakeregfile_%,$(WRAPPER_SOURCES))"; \
+	  for model in 64x64 128x64; do \
+	    wrong=tests/cases/fakeregfile_$${model}_$$case.v; \
+	    if [ -f $$wrong ]; then sources="$$sources $$wrong"; else sources="$$sources models/fakeregfile_$$model.v"; fi; \
+	  done; \
+	  log=$(WRAPPER_DIR)/fault.$$case.log; \
+	  if $(SIM) sim $$sources --top wrappers_tb --seed 1 > $$log 2>&1; then \
+	    echo "wrappers-fault: the $$case model passed"; exit 1; fi; \
+	  while read -r check; do \
+	    grep -q "^FAIL [0-9]* $$check\$$" $$log || { echo "wrappers-fault: the $$case model did not fail '$$check'"; exit 1; }; \
+	  done < tests/cases/wrappers_$$case.fails; \
+	  grep -E '^FAIL|failed' $$log; echo "wrappers-fault: the $$case model failed, as it must"; \
+	done
 
 # four-state run of a testbench: $(call sim_run,SOURCES,TOP,LOG)
 sim_run = $(SIM) sim $(1) --top $(2) --seed 1 > $(3) 2>&1
