@@ -44,6 +44,7 @@ module wte_tb;
   logic core_clk = 0;
   logic cfg_clk = 0;
   logic trace_clk = 0;
+  logic trace_bench_clk = 0;
   logic scan_clk = 0;
   logic core_rst_n = 0;
   logic cfg_rst_n = 0;
@@ -52,29 +53,129 @@ module wte_tb;
   bit   clocks_held = 0;
   bit   resets_applied = 0;
 
+  // Edges are placed at absolute times in ps, so that a period that is no whole number of ps keeps
+  // its average. trace_clk starts at a seeded phase, and its period differs from 1.25 core periods
+  // by trace_drift_ps, whose sign the seed draws unless a plusarg gives it. The default of 0.25 ps
+  // moves each of the four phases against core_clk by 1 ps every four trace cycles, so that a run
+  // visits every offset in about 1.25 core cycles per ps of the core period, and costs the link
+  // 0.02% of its rate.
+  real    trace_drift_ps = 0.25;
+  longint core_period_fs = 1000000;
+  longint trace_period_fs = 1250000;
+  longint core_start_ps = 0;
+  longint trace_start_ps = 0;
+  longint core_rise_ps = 0;
+  longint trace_rise_ps = 0;
+  longint core_rises = 0;
+  longint trace_rises = 0;
+
+  // $realtime is copied before it is scaled, because the sign-off bench build drops its fraction of
+  // a ns inside a product
+  function automatic longint now_ps();
+    real now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  function automatic longint core_edge_ps(longint half);
+    return core_start_ps + (half * core_period_fs + 1000) / 2000;
+  endfunction
+
+  function automatic longint trace_edge_ps(longint half);
+    return trace_start_ps + (half * trace_period_fs + 1000) / 2000;
+  endfunction
+
+  function automatic bit on_core_edge(longint time_ps);
+    longint half = (time_ps - core_start_ps) * 2000 / core_period_fs;
+    return core_edge_ps(half) == time_ps || core_edge_ps(half + 1) == time_ps;
+  endfunction
+
+  task automatic wait_until_ps(input string clock, input longint time_ps);
+    if (time_ps > now_ps())
+      #((time_ps - now_ps()) / 1000.0);
+    if (now_ps() != time_ps)
+      error($sformatf("%s edge at %0d ps, planned for %0d ps", clock, now_ps(), time_ps));
+  endtask
+
   initial begin
-    void'($value$plusargs("period_ns=%f", period_ns));
     wait (clocks_running);
     forever begin
       wait (!clocks_held);
       core_clk = 1;
       cfg_clk = ~cfg_clk;
-      #(period_ns / 2.0);
+      core_rise_ps = now_ps();
+      core_rises++;
+      wait_until_ps("core_clk", core_edge_ps(2 * core_rises - 1));
       core_clk = 0;
-      #(period_ns / 2.0);
+      wait_until_ps("core_clk", core_edge_ps(2 * core_rises));
     end
   end
 
-  // the trace clock keeps its own phase against the core clock
+  // The bench's own trace-side processes run on trace_bench_clk, a copy of trace_clk whose edges
+  // move 1 ps later where they fall on a core_clk edge. No bench process of the one clock then
+  // shares a time step with one of the other, so their order never matters.
   initial begin
+    longint edge_ps;
+    longint half;
     wait (clocks_running);
-    #(period_ns * 0.37);
+    half = 0;
     forever begin
-      wait (!clocks_held);
-      trace_clk = 1;
-      #(period_ns * 0.625);
-      trace_clk = 0;
-      #(period_ns * 0.625);
+      edge_ps = trace_edge_ps(half);
+      wait_until_ps("trace_clk", edge_ps);
+      if (half % 2 == 0) begin
+        wait (!clocks_held);
+        trace_rise_ps = edge_ps;
+        trace_rises++;
+      end
+      trace_clk = half % 2 == 0;
+      if (on_core_edge(edge_ps))
+        #0.001;
+      trace_bench_clk = trace_clk;
+      half++;
+    end
+  end
+
+  // offsets of trace_clk rising edges from the last core_clk rising edge, in 1 ps bins
+  int     phase_bins = 1000;
+  bit     phase_seen [];
+  int     phase_bins_visited = 0;
+  longint phase_cover_cycles = -1;
+  longint trace_phase_ps = 0;
+
+  function automatic void plan_clocks(int seed);
+    random_source clock_rng = new(seed + 2000);
+
+    // the first draws of neighbouring seeds are alike, and lean to one sign of the drift
+    repeat (8)
+      void'(clock_rng.next());
+
+    void'($value$plusargs("period_ns=%f", period_ns));
+    core_period_fs = longint'(period_ns * 1.0e6);
+    phase_bins = int'(core_period_fs / 1000);
+    phase_seen = new[phase_bins];
+    foreach (phase_seen[i])
+      phase_seen[i] = 0;
+    trace_phase_ps = clock_rng.below(phase_bins);
+    if (!$value$plusargs("trace_drift_ps=%f", trace_drift_ps) && clock_rng.chance(128))
+      trace_drift_ps = -trace_drift_ps;
+    trace_period_fs = (5 * core_period_fs + 2) / 4 + longint'(trace_drift_ps * 1000.0);
+    core_start_ps = now_ps();
+    trace_start_ps = core_start_ps + trace_phase_ps;
+  endfunction
+
+  // A period of a fraction of a ps leaves a gap of one ps more now and then, whose last ps shares
+  // the top bin.
+  always @(posedge trace_bench_clk) begin
+    longint offset;
+    offset = trace_rise_ps - core_rise_ps;
+    if (offset == phase_bins && core_period_fs % 1000 != 0)
+      offset--;
+    if (offset < 0 || offset >= phase_bins)
+      error($sformatf("trace_clk rose %0d ps after core_clk, outside the core period", offset));
+    else if (!phase_seen[offset]) begin
+      phase_seen[offset] = 1;
+      phase_bins_visited++;
+      if (phase_bins_visited == phase_bins)
+        phase_cover_cycles = core_rises;
     end
   end
 
@@ -489,7 +590,8 @@ module wte_tb;
 
   // trace domain
 
-  always @(negedge trace_clk) begin
+  always @(negedge trace_bench_clk) begin
+    bit ready;
     bit accept;
     trace_cycles++;
     if (trace_rst_n === 1'b0) begin
@@ -515,15 +617,16 @@ module wte_tb;
     // no beat is taken before the first resets have acted, since the
     // registers start from any value
     if (!resets_applied)
-      m_axis_tready = 0;
+      ready = 0;
     else
       case (ready_mode)
-        READY_HIGH: m_axis_tready = 1;
-        READY_LOW: m_axis_tready = 0;
-        default: m_axis_tready = ready_rng.chance(ready_chance);
+        READY_HIGH: ready = 1;
+        READY_LOW: ready = 0;
+        default: ready = ready_rng.chance(ready_chance);
       endcase
+    m_axis_tready <= ready;
 
-    accept = m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1;
+    accept = m_axis_tvalid === 1'b1 && ready;
     if (accept) begin
       beats_accepted++;
       last_beat_cycle = cycle;
@@ -542,7 +645,7 @@ module wte_tb;
     end
 
     previous_tvalid = m_axis_tvalid === 1'b1;
-    previous_tready = m_axis_tready === 1'b1;
+    previous_tready = ready;
     previous_tlast = m_axis_tlast;
     previous_tdata = m_axis_tdata;
   end
@@ -928,7 +1031,7 @@ module wte_tb;
     repeat (8) @(posedge core_clk);
     @(negedge core_clk) core_reset_off();
     @(negedge cfg_clk) cfg_rst_n = 1;
-    @(negedge trace_clk) trace_rst_n = 1;
+    @(negedge trace_bench_clk) trace_rst_n = 1;
     resets_applied = 1;
     scoreboard.expect_sync = 1;
     scoreboard.sync_interval = 4096;
@@ -1123,9 +1226,9 @@ module wte_tb;
     gen_small = 0;
     gen_far = 4000;
     wait_cycles(400);
-    @(posedge trace_clk) beat_window = 1;
+    @(posedge trace_bench_clk) beat_window = 1;
     wait_cycles(1500);
-    @(posedge trace_clk) beat_window = 0;
+    @(posedge trace_bench_clk) beat_window = 0;
     gen_mask_change = 0;
     for (int s = 0; s < 4; s++)
       gen_rate[s] = 0;
@@ -1253,11 +1356,11 @@ module wte_tb;
 
     ready_mode = READY_LOW;
     wait_cycles(60);
-    @(negedge trace_clk) trace_rst_n = 0;
+    @(negedge trace_bench_clk) trace_rst_n = 0;
     scoreboard.begin_loss(cycle - reset_reach);
     scoreboard.add_clear(cycle - reset_reach);
     scoreboard.expect_sync = 1;
-    repeat (12) @(negedge trace_clk);
+    repeat (12) @(negedge trace_bench_clk);
     trace_rst_n = 1;
     ready_mode = READY_HIGH;
     wait_link_up(2000);
@@ -1315,7 +1418,7 @@ module wte_tb;
     bit [3:0] seen_set = 0;
     bit [3:0] seen_clear = 0;
 
-    @(negedge trace_clk) trace_rst_n = 0;
+    @(negedge trace_bench_clk) trace_rst_n = 0;
     scoreboard.begin_loss(cycle - reset_reach);
     scoreboard.add_clear(cycle - reset_reach);
     scoreboard.expect_sync = 1;
@@ -1360,7 +1463,7 @@ module wte_tb;
       error($sformatf("drop trials never crossed the drop's cycle: flags seen set %b, seen clear %b", seen_set, seen_clear));
 
     // the reset was held far longer than a sync beat's cause is kept
-    @(negedge trace_clk) trace_rst_n = 1;
+    @(negedge trace_bench_clk) trace_rst_n = 1;
     scoreboard.sync_cause_cycle = cycle;
     wait_link_up(2000);
     scoreboard.end_loss(cycle);
@@ -1377,7 +1480,7 @@ module wte_tb;
 
     write_ok(ADDR_COUNTER_CLEAR, 1);
     set_counter_base();
-    @(negedge trace_clk) trace_rst_n = 0;
+    @(negedge trace_bench_clk) trace_rst_n = 0;
     scoreboard.begin_loss(cycle - reset_reach);
     scoreboard.add_clear(cycle - reset_reach);
     scoreboard.expect_sync = 1;
@@ -1403,7 +1506,7 @@ module wte_tb;
     if (status[3])
       error("STATUS.LINK_UP set while the trace reset is held");
 
-    @(negedge trace_clk) trace_rst_n = 1;
+    @(negedge trace_bench_clk) trace_rst_n = 1;
     wait_link_up(2000);
     scoreboard.end_loss(cycle);
     drain("events while the link is down");
@@ -1416,11 +1519,11 @@ module wte_tb;
     check_counters("events while the link is down", 0);
 
     // a trace reset alone leaves the flags
-    @(negedge trace_clk) trace_rst_n = 0;
+    @(negedge trace_bench_clk) trace_rst_n = 0;
     scoreboard.begin_loss(cycle - reset_reach);
     scoreboard.add_clear(cycle - reset_reach);
     scoreboard.expect_sync = 1;
-    repeat (12) @(negedge trace_clk);
+    repeat (12) @(negedge trace_bench_clk);
     trace_rst_n = 1;
     wait_link_up(2000);
     scoreboard.end_loss(cycle);
@@ -2646,6 +2749,7 @@ module wte_tb;
     void'($value$plusargs("window_syncs=%d", window_syncs));
     scoreboard = new();
     void'($value$plusargs("watch=%d", scoreboard.watch));
+    plan_clocks(seed);
     rng = new(seed);
     ready_rng = new(seed + 1000);
     init_generator();
@@ -2683,7 +2787,23 @@ module wte_tb;
     finish_run();
   end
 
+  // the run fails when some offset of trace_clk from core_clk was never visited
+  function automatic void check_phases();
+    real core_period = core_rises > 1 ? real'(core_rise_ps - core_start_ps) / real'(core_rises - 1) : 0.0;
+    real trace_period = trace_rises > 1 ? real'(trace_rise_ps - trace_start_ps) / real'(trace_rises - 1) : 0.0;
+    $display("FIGURE core_period_ps %0.4f", core_period);
+    $display("FIGURE trace_period_ps %0.4f", trace_period);
+    $display("FIGURE trace_drift_ps %0.4f", trace_period - 1.25 * core_period);
+    $display("FIGURE trace_start_phase_ps %0d", trace_phase_ps);
+    $display("FIGURE phase_bins %0d", phase_bins);
+    $display("FIGURE phase_bins_visited %0d", phase_bins_visited);
+    $display("FIGURE phase_cover_cycles %0d", phase_cover_cycles);
+    if (phase_bins_visited < phase_bins)
+      error($sformatf("trace_clk rose at %0d of the %0d offsets in ps from core_clk", phase_bins_visited, phase_bins));
+  endfunction
+
   task automatic finish_run();
+    check_phases();
     if (scoreboard.decoder.beats == 0)
       error("no beat seen in the whole run");
     if (total_errors() != 0) begin
