@@ -479,3 +479,35 @@ the 2.0 flow and its run records in the same way.
      - No lockup latch: every chain stays in one domain, as the stage
        checks before it reorders.
      - floorplan check on the 2.1 layout, run 016
+
+The plan for release 2.2, the trace crossing checked at every phase of
+trace_clk against core_clk, rests on one finding against the 2.1 testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The bench fixes trace_clk at exactly 1.25 core periods from one start
+       offset, so the asynchronous crossing sees four phases only. At a core
+       period of 0.991 ns with the same ratio the 2.1 RTL fails ``stalls``
+       seed 6 with misdecoded packets, and at 0.909 ns ``ages`` 11,
+       ``reset_trace`` 3 and ``reset_cfg`` 4 fail as well, one with a packet
+       lost and no drop counted.
+     - serious
+     - Each failing run was traced to a state macro read that the macro
+       model returned unknown: its collision rule compared edge times in
+       whole ns, so two edges one core period apart counted as one. The
+       models compare exact times, and the RTL is unchanged. trace_clk
+       drifts 0.25 ps a cycle from a seeded phase, so every run visits every
+       1 ps offset from core_clk and fails if it does not, and the
+       regression runs every run at 1.0 and 0.909 ns.
+     - the five failing runs and their trace, run 018; the wrapper test's
+       checks of edges less than 1 ns apart (``make wrappers-fault``);
+       phase coverage in every run (``make bench-phase-cases``);
+       ``make regress``, 2,340 of 2,340 runs, run 018

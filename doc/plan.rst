@@ -1214,3 +1214,28 @@ some scan inputs.
    * - setup at SS in ``func``
      - +43.8 ps
      - +41.6 ps
+
+Release 2.2
+-----------
+
+Release 2.2 is the 2.1 RTL and layout with corrected macro simulation models
+and a testbench whose trace clock takes every phase against core_clk. The
+RTL, constraints, netlist and layout are those of 2.1.
+
+The project's models of both macros return an unknown word for a read and a
+write of one address at the same simulation time, on either clock. The design
+never uses such a read: the state stage forwards the word written on the
+read's own edge (P4) and on the next (P3), and the FIFO reads an entry only
+behind the synchronized write pointer and writes it again only behind the
+synchronized read pointer. Up to 2.1 the models compared edge times rounded
+to whole ns, so at a core period below 1 ns two state macro edges one period
+apart could count as one, and the lane then used a read
+that the model had made unknown. The models now compare exact times. The
+fault lay in the simulation alone, and the silicon and netlists of every
+release are unaffected.
+
+The testbench's trace clock runs 0.25 ps a cycle off 1.25 core periods from a
+start phase drawn from the seed, so that every run visits every 1 ps offset
+of a trace rising edge from a core rising edge, exact coincidence included,
+and fails if it does not. The project regression runs every testbench run at
+the mission's 1.0 ns and at 0.909 ns.

@@ -86,6 +86,41 @@ Every run also checks the following:
 
 Each run has a watchdog of 400 us of simulated time.
 
+Clocks
+------
+
+The bench places every clock edge at an absolute time in ps, derived from
+``+period_ns``, so that a core period that is not a whole number of ps
+(0.909 ns) keeps its average. cfg_clk toggles on every core rising edge.
+trace_clk is asynchronous to both. Its period is 1.25 core periods plus a
+drift of 0.25 ps (``+trace_drift_ps``), and its first rising edge and the sign
+of the drift are drawn from the run's seed. Each of the four phases that
+trace_clk takes against core_clk in five core cycles then moves by 1 ps every
+four trace cycles, so a run visits every offset in ps between a core rising
+edge and a trace rising edge, exact coincidence included, within about 1,250
+core cycles at 1.0 ns (1,136 at 0.909 ns). The drift costs the link 0.02% of
+its rate.
+
+At each trace rising edge the bench notes the offset from the last core
+rising edge in 1 ps bins over the core period. A run fails when it ends with
+a bin not visited, and it prints the measured periods, the drift, the start
+phase, the bins visited and the core cycles it took to visit all of them
+(``FIGURE phase_bins_visited``, ``FIGURE phase_cover_cycles``). The shortest
+run, ``atoms``, still has about 1,000 cycles to spare. With the drift at 0 the
+same run visits 4 of 1,000 bins and fails (``make bench-phase-cases``).
+At a core period that is not a whole number of ps (0.9095 ns, say) the core
+edges alternate between two spacings and covering every bin took up to 4,466
+cycles, more than ``flush_reset`` and ``atoms`` last. Both periods that the
+project runs are whole ps.
+
+The bench's own trace-side processes (the stream monitor, ``m_axis_tready``
+and the waits of the reset and window tasks) run on a copy of trace_clk whose
+edge is 1 ps later wherever it falls on a core_clk edge. The design still sees
+the coinciding edges, but no bench process of one clock shares a time step
+with one of the other, so the order in which the simulator runs them cannot
+change the core cycle count, the scoreboard or the stimulus that either side
+reads.
+
 Runs
 ----
 
@@ -322,14 +357,18 @@ Regression
 highest that ``design.json`` uses (13 to 42), and the ``workload`` window at
 the reset ``SYNC_INTERVAL`` of 4096 for ``QUEUE_DEPTH`` + 1 intervals
 (``+window_interval=4096 +window_syncs=N``, run ``window4096``) at the same
-seeds. Each run is made at queue depths 2, 4 and 8. The bench sets no
+seeds. Each run is made at queue depths 2, 4 and 8, and at two core periods,
+the mission's 1.0 ns and 0.909 ns, with cfg_clk and trace_clk in the same
+ratio. Every run crosses every phase of trace_clk against core_clk, each from
+its own start phase. The bench sets no
 parameter, so each depth is a copy of the RTL with ``QUEUE_DEPTH`` changed in
 the top, built in two states with the simulator. A run passes when its log
 holds ``BENCH PASS`` and no ``BENCH FAIL`` and it exits with status 0. A crash,
 or a run still going after ``REGRESS_TIMEOUT``, fails. Every run gives one
-line with its name, seed, depth, verdict and first ``BENCH FAIL`` line, on
-the terminal and in ``summary.txt``. The failures and the count follow, and
-the target fails on any failure.
+line with its name, seed, depth, core period, verdict and first ``BENCH FAIL``
+line, on the terminal and in ``summary.txt``. The failures follow, then the
+count for each period and the total, and the target fails on any failure or
+missing run.
 
 .. list-table::
    :header-rows: 1
@@ -353,6 +392,9 @@ the target fails on any failure.
    * - ``REGRESS_DEPTHS``
      - 2 4 8
      - queue depths
+   * - ``REGRESS_PERIODS``
+     - 1.0 0.909
+     - core periods in ns, the first clock's and the fast grade's
    * - ``REGRESS_TIMEOUT``
      - 600
      - seconds after which a run is stopped

@@ -187,6 +187,17 @@ give the cause and fix of each run that decided something.
      - 0 judged
      - 8,607
 
+   * - 18, trace of the bench failures at other clock phases
+     - caae6c2
+     - testbench runs of 2.1 at 18 core periods, models and testbench
+       corrected, ``make regress`` at 1.0 and 0.909 ns (2,340 of 2,340)
+     -
+     -
+     -
+     -
+     -
+     -
+
 Records
 -------
 
@@ -210,3 +221,4 @@ Records
    015-scan-hold-trace
    016-release-2.1-layout
    017-release-2.1
+   018-trace-crossing-phases
