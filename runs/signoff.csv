@@ -1,10 +1,17 @@
 name,figure,value
-wte,bench_cycles,7566
+wte,bench_core_period_ps,1000
+wte,bench_cycles,7560
 wte,bench_dropped_packets,0
 wte,bench_events_per_cycle,4
 wte,bench_flush_cycles,235
 wte,bench_packet_bits_mean,23.6
+wte,bench_phase_bins,1000
+wte,bench_phase_bins_visited,1000
+wte,bench_phase_cover_cycles,1250
 wte,bench_trace_beats_per_cycle,1
+wte,bench_trace_drift_ps,-0.25
+wte,bench_trace_period_ps,1249.75
+wte,bench_trace_start_phase_ps,243
 wte,bench_window_sync_beats,44
 wte,cell_area_um2,8607.13
 wte,core_area_um2,19894.1
@@ -14,7 +21,7 @@ wte,exceptions,10
 wte,hold_slack_ns,0.008993
 wte,max_delays_ns,1
 wte,period_ns,1
-wte,power_mw,91.3862
+wte,power_mw,91.3958
 wte,setup_slack_ns,0.041603
 wte,synth_cells,51518
 wte,timed_endpoints,44532
