@@ -27,6 +27,12 @@ simulator seed:
      - none
      -
 
+The rest of the specification's table holds with the same binary: ``stalls``
+6 fails at 0.80, 0.85, 0.90, 0.92, 0.93, 0.94, 0.96, 0.97 and 0.98 ns and
+passes at 0.95, 0.990, 0.992 to 1.005 ns in 1 ps steps, 1.05, 1.1 and 1.2 ns,
+and ``ages`` 11 fails at 0.85, 0.92 and 0.97 ns. At 0.95 ns ``reset_trace`` 3
+and ``reset_cfg`` 4 fail as well.
+
 Cause
 -----
 
@@ -134,6 +140,15 @@ unit by unit, with the old models and with corrected ones.
      - runs at every period with the corrected models
      - all pass; the monitors' use of the core cycle count at coinciding
        edges is treated with the testbench changes below
+
+The same probe lines on the drifting testbench (below) repeated the checks
+over every phase: the 12 runs at seeds 13 to 22, at 1.0 and 0.909 ns, 240
+runs, each of which visited every 1 ps offset. All passed. 839,387 beats were
+accepted out of 842,185 written, none changed or out of order, with gaps only
+at the emptying in ``reset_core`` and ``reset_trace``. The root's beats
+matched its groups in every run. 53,366 state reads met a write of the same
+word on one edge, all forwarded, no read flagged unknown was used, and the
+FIFO macros flagged none.
 
 Fix
 ---
