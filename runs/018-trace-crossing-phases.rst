@@ -254,6 +254,12 @@ In the four-state simulator the unknown word spreads instead: on 2.1,
 ``stalls`` 6 at 0.909 ns fails the packing node's assertion that bits above a
 packet's length are zero, and the stream stops inside a packet.
 
-Not run: netlist simulation at periods below 1 ns (it uses the same models
-and would show the same fault), and the four-state simulator beyond that one
-run.
+The routed netlist (the 2.1 layout, identical in 2.2) was simulated with
+the corrected models and the drifting testbench, in the binary that the
+sign-off command built for its gate simulation: all 12 runs from its four
+start states (three random and all ones) at 0.909 and 0.991 ns, 96 runs,
+pass, each visiting every offset.
+
+Not run: the synthesized netlist below 1 ns, any netlist with the old models
+(they are the same models and would show the same fault), and the four-state
+simulator beyond that one run.
