@@ -154,7 +154,8 @@ by default the routed layout and ``build/wte/handoff``. Release 1.1 was
 handed off from the ECO layout by ``make eco-handoff`` at tag ``v1.1``.
 Release 2.0 hands off the same abstract as 1.1: the same size, pins, pin
 shapes, layers and obstructions (``make abstract-compare``, run 013), and
-release 2.1 the same as 2.0 (run 016). Every
+release 2.1 the same as 2.0 (run 016). Release 2.2 is the 2.1 layout, and
+its files were written again from a clean checkout (run 019). Every
 timing file is written in
 a session of its own with one corner loaded, because with several corners
 loaded a timing view takes the slow corner's clock-to-output at the fast one.
@@ -211,6 +212,14 @@ port budgets were resolved by the layout tool's timer, the shift files held
 resets. The files of releases 1.1, 2.0 and 2.1 are made by the rules described
 below, and ``make handoff`` at tag ``v1.1`` makes release 1.0's the same
 way.
+
+A simulation of the block at the chip level needs models of the two SRAM
+macros, which the kit does not provide. The project's models in ``models/``
+return an unknown word for a read and a write of one address at the same
+time, as the macros may. Use those of release 2.2 or later. Earlier ones
+compared edge times rounded to whole ns, so at a core period below 1 ns they
+also returned unknown words for reads one edge after a write, and the block
+sent wrong packets in simulation only.
 
 The kit has one set of extraction rules, so the three SPEF files carry the
 same values. They come from the layout tool's extraction, which is not the

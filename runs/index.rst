@@ -198,6 +198,17 @@ give the cause and fix of each run that decided something.
      -
      -
 
+   * - 19, release 2.2
+     - 303ae19, clean checkout
+     - ``make release``: RTL to GDS (the 2.1 layout), sign-off ``--release``
+       PASS, own checks with their bad inputs, hand-off
+     - +41.6
+     - 0
+     - +9.0 (shift, FF)
+     - 0
+     - 0 judged
+     - 8,607
+
 Records
 -------
 
@@ -222,3 +233,4 @@ Records
    016-release-2.1-layout
    017-release-2.1
    018-trace-crossing-phases
+   019-release-2.2
