@@ -40,9 +40,10 @@ The fault is in the macro simulation models, not in the design and not in
 the testbench. Both models return X for a read and a write of one address on
 coinciding edges. They decided "coinciding" by comparing ``$time``, which in
 a module with a 1 ns time unit is rounded to whole ns. The state macros have
-both clocks on core_clk, and at a core period below 1 ns two edges one period
-apart can round to the same ns (at 0.909 ns about one pair in eleven). A write then marked
-the next read of the word read on the previous edge as unknown, and a read
+both clocks on core_clk, and at a core period below 1 ns two edges one
+period apart can round to the same ns (at 0.909 ns about one pair in
+eleven). A write then marked the next read of the word read on the previous
+edge as unknown, and a read
 of the word written on the previous edge came back unknown. The state stage
 uses such a read legitimately (an event three cycles behind one of the same
 warp reads the word that the earlier event wrote), so the lane built its
@@ -57,16 +58,18 @@ bench) shows the chain. Lane 0 wrote warp 1 on the edge at 6,014.496 ns
 after reading warp 1 at 6,013.504 ns, both rounding to 6,014 ns, and the
 model marked the following read, warp 0 at 6,016.480 ns, as collided. That
 read was not forwarded from P3 or P4, and four cycles later the lane queued
-a packet built from it::
+a packet built from it. From the probe copy described below, built with
+unknown values randomised as the regression builds it::
 
-    XU 0lo 6017472 warp 0
+    XC 6017472 raddr 5 fwd3 0 fwd4 0 p1ev 1 p1walk 0 p1warp 0
     LP 6021440 w0 len 20 full 0 stale 0 admit 1 ... 00000000000000000000d5503f30763fdfcba00d
     BENCH FAIL SM0 warp 0: packet [type d warp 00 ts fdf1a atoms 2:0002 mask_xor d5503f30] with no event left to explain it
 
-(``XU`` is a probe line: a state macro read that the model flagged unknown
-and that P2 used without forwarding. ``LP`` is the packet at the lane's
-queue input.) Each of the five failing runs starts the same way: the first
-such read falls in the lane and warp of the first failure, before it.
+(``XC`` is printed at the edge that ends P2 when the state macro's read
+data is flagged unknown, here for an event of warp 0 with neither forward
+set. ``LP`` is the packet at the lane's queue input.) Each of the five
+failing runs starts the same way: the first unknown read that P2 uses falls
+in the lane and warp of the first failure, before it.
 
 .. list-table:: First unknown read used against first failure
    :header-rows: 1
@@ -91,12 +94,13 @@ such read falls in the lane and warp of the first failure, before it.
      - SM0 warp 8, beat 179
 
 The probe lines come from a copy of the testbench with ``$display``
-statements on internal signals, which is not kept in the project. It was
-built with the simulator's defaults, which resolve unknown values otherwise
-than the sign-off build, so it fails more runs: 15 of the 24 runs at 0.909
-and 0.991 ns, and none of the 12 at 1.0 ns. Every one of the 15 has such a
-read, and none of the 21 passing runs has one. The five runs above are among
-the 15, with the same lane and warp at the first failure.
+statements on internal signals, which is not kept in the project. The table
+above is from the copy built with the simulator's defaults, which resolve
+unknown values otherwise than the sign-off build, so it fails more runs: 15
+of the 24 runs at 0.909 and 0.991 ns, and none of the 12 at 1.0 ns. Every one
+of the 15 has such a read, and none of the 21 passing runs has one. The five
+runs above are among the 15, with the same lane and warp at the first
+failure. Built with unknown values randomised, the copy fails the same 15.
 
 Candidates checked
 ------------------
@@ -182,8 +186,8 @@ the drift at 0, ``atoms`` visits 4 offsets and fails, and passes every other
 check (``make bench-phase-cases``).
 
 Once edges coincide, the testbench's own processes of both clocks can fall
-in one time step, and the order in which the simulator runs them decided,
-for example, whether a beat accepted on a trace edge was seen by a drain
+in one time step, and the order in which the simulator runs them could
+decide, for example, whether a beat accepted on a trace edge was seen by a drain
 finishing on the coinciding core edge, and which core cycle a trace reset was
 charged to. The trace-side processes now run on a copy of trace_clk that is
 1 ps late wherever it meets a core edge, and ``m_axis_tready`` is driven with
