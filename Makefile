@@ -8,6 +8,12 @@ SDC_FUNC := constraints/wte_func.sdc
 WRAPPER_SOURCES := tests/wrappers_tb.sv rtl/wte_sram_64x64.sv rtl/wte_sram_128x64.sv rtl/wte_clock_gate.sv \
   rtl/wte_clock_mux.sv rtl/wte_sync.sv rtl/wte_reset_sync.sv $(wildcard models/*.v)
 SIGNOFF_CONFIG := signoff/wte.toml
+SIGNOFF_FAST_CONFIG := signoff/wte_fast.toml
+
+# speed grade of the layout flow, synthesis and the own timing checks
+# The layout closes at the fast grade, whose periods are the shorter; the sign-off configurations set
+# their own grade (signoff/wte.toml the mission grade, signoff/wte_fast.toml the fast one).
+export WTE_GRADE ?= fast
 SIGNOFF_CORES ?= 4
 
 # content stamps
@@ -41,6 +47,13 @@ lec: $(SYNTH_NETLIST) tools/wte.lec.yaml tools/lec_netlist.py
 lec-placed: $(PNR_DIR)/4_place.v tools/wte.lec.yaml tools/lec_netlist.py
 	@$(call run_lec,$(PNR_DIR)/4_place.v,1)
 
+# the RTL against another netlist, such as an earlier release's, to show that a change kept the
+# function at the ports (LEC_NETLIST names the netlist, SYNTH_DIR a folder without synthesis hints)
+.PHONY: lec-netlist
+lec-netlist:
+	@test -f "$(LEC_NETLIST)" || { echo "lec-netlist: LEC_NETLIST names no file: '$(LEC_NETLIST)'"; exit 1; }
+	@$(call run_lec,$(LEC_NETLIST),0)
+
 # the check must fail on a netlist with one gate changed
 lec-fault: $(SYNTH_NETLIST)
 	@mkdir -p build/wte/lec-fault
@@ -63,9 +76,13 @@ wrappers-verilator: $(WRAPPER_SOURCES)
 	$(WRAPPER_DIR)/obj/wrappers_tb
 
 # sign-off
-.PHONY: bench function early early-synth signoff
+.PHONY: bench bench-fast function early early-synth signoff
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff-bench
+
+# the sign-off runs of the testbench at the fast grade's clocks
+bench-fast:
+	signoff run $(SIGNOFF_FAST_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff-bench-fast
 
 # mutants since the bench first passed, coverage since RTL freeze
 function:
@@ -83,11 +100,14 @@ SIGNOFF_INPUTS = $(SYNTH_NETLIST) $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds
 # reads what the other writes
 # $(call with_own_checks,SIGNOFF_OPTIONS,TARGETS)
 CHECK_JOBS ?= 4
+# Both grades' configurations judge the same layout side by side.
 define with_own_checks
 mkdir -p build/logs; \
 $(MAKE) --no-print-directory -j $(CHECK_JOBS) $(2) > build/logs/own-checks.log 2>&1 & checks=$$!; \
+signoff run $(SIGNOFF_FAST_CONFIG) $(1) -j $(SIGNOFF_CORES) > build/logs/signoff.wte_fast.log 2>&1 & fast=$$!; \
 signoff run $(SIGNOFF_CONFIG) $(1) -j $(SIGNOFF_CORES) > build/logs/signoff.wte.log 2>&1; status=$$?; \
-cat build/logs/signoff.wte.log; \
+wait $$fast || status=1; \
+cat build/logs/signoff.wte.log build/logs/signoff.wte_fast.log; \
 wait $$checks || status=1; \
 echo "own checks:"; cat build/logs/own-checks.log; \
 exit $$status
@@ -110,7 +130,7 @@ release: $(SIGNOFF_INPUTS)
 
 # continuous integration
 .PHONY: ci
-ci: function wrappers wrappers-fault bench-phase-cases csr-hold csr-hold-cases synth place check-floorplan early lec-placed
+ci: function bench-fast wrappers wrappers-fault bench-phase-cases csr-hold csr-hold-cases synth place check-floorplan early lec-placed
 
 # own sign-off scripts
 # these cover the targets that the sign-off command does not measure, and CHECK_LAYOUT names the

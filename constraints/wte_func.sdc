@@ -1,7 +1,21 @@
+# speed grade
+# One file serves both grades. WTE_GRADE, which the layout flow and each sign-off configuration set,
+# selects the functional periods: the mission grade (core 1,000, cfg 2,000, trace 1,250 ps) or the
+# fast grade (core 909, cfg 1,818, trace 1,136 ps). cfg_clk stays core_clk divided by two and
+# edge-aligned at both. Uncertainties, port budgets and bounds are absolute and the same at both.
+if {![info exists ::env(WTE_GRADE)]} {
+  error "constraints: WTE_GRADE is not set (mission or fast)"
+}
+switch -- $::env(WTE_GRADE) {
+  mission { lassign {1000 2000 1250} core_period cfg_period trace_period }
+  fast    { lassign {909 1818 1136} core_period cfg_period trace_period }
+  default { error "constraints: unknown WTE_GRADE '$::env(WTE_GRADE)' (mission or fast)" }
+}
+
 # clocks
-create_clock -name core_clk -period 1000 [get_ports core_clk]
-create_clock -name cfg_clk -period 2000 [get_ports cfg_clk]
-create_clock -name trace_clk -period 1250 [get_ports trace_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name cfg_clk -period $cfg_period [get_ports cfg_clk]
+create_clock -name trace_clk -period $trace_period [get_ports trace_clk]
 
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -setup 60 [get_clocks cfg_clk]
@@ -70,6 +84,12 @@ set_input_delay {*}$cfg_outside -min 0 $control_inputs
 set_output_delay {*}$cfg_outside -max 800 $control_outputs
 set_output_delay {*}$cfg_outside -min 0 $control_outputs
 
+# crossing bound
+# The Gray pointer bits, the reset indications, the last flags and the raw resets take one bound at both
+# grades. It is set with -ignore_clock_latency, so it leaves room for the spread of the launch and capture
+# clocks (skew up to 80 ps) and for jitter (30 ps) within the fast core period: 909 - 80 - 30, about 800 ps.
+set crossing_bound 800
+
 # raw resets
 # Each raw reset is asynchronous to its clock and reaches only the first stage of its own synchronizer.
 # The bound keeps the wire short, and the hold check is removed because the synchronizer absorbs any arrival.
@@ -79,21 +99,21 @@ set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_input_delay {*}$cfg_outside 0 [get_ports cfg_rst_n]
 set_input_delay {*}$trace_outside 0 [get_ports trace_rst_n]
 set reset_first_stages [get_pins {u_core_rst_sync.sync_stage1*/D u_cfg_rst_sync.sync_stage1*/D u_trace_rst_sync.sync_stage1*/D}]
-set_max_delay 1000 -ignore_clock_latency -from $reset_inputs -to $reset_first_stages
+set_max_delay $crossing_bound -ignore_clock_latency -from $reset_inputs -to $reset_first_stages
 set_false_path -hold -from $reset_inputs -to $reset_first_stages
 
 # trace_clk crossings
 # trace_clk is asynchronous to core_clk. The FIFO's Gray pointers and reset indications cross into the first
-# stage of a two-flop synchronizer. The 1.0 ns bound keeps a pointer's bits within one trace_clk period of each
-# other, and hold is not checked because the synchronizer resolves it.
+# stage of a two-flop synchronizer. The crossing bound keeps a pointer's bits within one core_clk period of
+# each other, clock spread and jitter included, and hold is not checked because the synchronizer resolves it.
 set crossing_first_stages [get_pins {u_out_fifo.*sync_stage1*/D}]
-set_max_delay 1000 -ignore_clock_latency -to $crossing_first_stages
+set_max_delay $crossing_bound -ignore_clock_latency -to $crossing_first_stages
 set_false_path -hold -to $crossing_first_stages
 
 # The FIFO's last flags are core_clk registers that trace_clk reads behind the synchronized write pointer,
 # as it reads the macro words, so they take the same bound.
 set last_flags [get_cells {u_out_fifo.last_flags*}]
-set_max_delay 1000 -ignore_clock_latency -from $last_flags -to [get_clocks trace_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from $last_flags -to [get_clocks trace_clk]
 set_false_path -hold -from $last_flags -to [get_clocks trace_clk]
 
 # scan ports

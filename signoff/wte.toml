@@ -1,3 +1,4 @@
+# the mission grade: core_clk 1,000 ps, cfg_clk 2,000 ps, trace_clk 1,250 ps
 include = "signoff/wte.limits.toml"
 design = "design.json"
 
@@ -9,13 +10,16 @@ synth = "build/wte/synth/wte.synth.v"
 def = "build/wte/pnr/6_final.def"
 gds = "build/wte/pnr/6_final.gds"
 
+# the speed grade that the constraints' functional periods follow
 [[mode]]
 name = "func"
 sdc = ["constraints/wte_func.sdc"]
+vars = { WTE_GRADE = "mission" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/wte_shift.sdc"]
+vars = { WTE_GRADE = "mission" }
 
 [[macro]]
 name = "fakeregfile_64x64"
