@@ -66,6 +66,12 @@ set_dont_touch [get_cells -hierarchical {*u_icg *u_mux *u_select_inv}]
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# margin for the layout
+# The synthesizer keeps no margin of its own, and at the fast grade's core period its estimate met
+# paths that missed by up to 50 ps after the clock tree. A late cell derate 5% over the layout's
+# leaves that room.
+set_timing_derate -late -cell_delay 1.10
+
 synthesize -stages $out_dir/stages
 
 write_netlist $out_dir/$top.synth.v
