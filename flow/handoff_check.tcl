@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 set out $::env(HANDOFF_DIR)
+set grades {mission fast}
 set corners {ss tt ff}
 set modes {func shift}
 
@@ -13,8 +14,14 @@ proc fail {message} {
 set names [list $design.odb $design.def $design.gds $design.lef $design.v]
 foreach corner $corners {
   lappend names $design.$corner.spef
+}
+set scenes {}
+foreach grade $grades {
   foreach mode $modes {
-    lappend names ${design}_$mode.$corner.sdc ${design}_$mode.$corner.lib
+    foreach corner $corners {
+      lappend scenes $grade $mode $corner
+      lappend names ${design}_${grade}_$mode.$corner.sdc ${design}_${grade}_$mode.$corner.lib
+    }
   }
 }
 foreach name $names {
@@ -41,27 +48,31 @@ proc read_text {file_name} {
 # constraints
 # A copy must not read files, the environment or the sign-off command's procedures.
 set outside {^\s*(source|read_sdc|include)\M|\m(at_mean_arrival|mean_clock_arrival|clock_tree_built)\M|\$(::)?env\M|\[\s*(exec|glob|open|file)\M|(^|[\s\{"\[])~?/[A-Za-z_.]}
-set mode_clocks {func {core_clk cfg_clk trace_clk} shift {scan_clk}}
-foreach corner $corners {
-  foreach mode $modes {
-    set name ${design}_$mode.$corner.sdc
-    if {![file isfile $path($name)]} continue
-    set text [read_text $path($name)]
-    set number 0
-    foreach line [split $text \n] {
-      incr number
-      if {[regexp $outside $line]} {
-        fail "$name line $number does not stand alone: [string range [string trim $line] 0 80]"
-      }
+# Every clock must run at its grade's period in ps, so that a file written at the other grade fails.
+set periods {
+  mission {func {core_clk 1000 cfg_clk 2000 trace_clk 1250} shift {scan_clk 10000}}
+  fast {func {core_clk 909 cfg_clk 1818 trace_clk 1136} shift {scan_clk 10000}}
+}
+foreach {grade mode corner} $scenes {
+  set name ${design}_${grade}_$mode.$corner.sdc
+  if {![file isfile $path($name)]} continue
+  set text [read_text $path($name)]
+  set number 0
+  foreach line [split $text \n] {
+    incr number
+    if {[regexp $outside $line]} {
+      fail "$name line $number does not stand alone: [string range [string trim $line] 0 80]"
     }
-    foreach clock [dict get $mode_clocks $mode] {
-      if {![regexp "(^|\n)create_clock -name $clock " $text]} {
-        fail "$name has no clock $clock"
-      }
+  }
+  dict for {clock period} [dict get $periods $grade $mode] {
+    if {![regexp "(^|\n)create_clock -name $clock -period (\\S+) " $text -> - found]} {
+      fail "$name has no clock $clock"
+    } elseif {![string is double -strict $found] || $found != $period} {
+      fail "$name clocks $clock at $found ps, not at the $grade grade's $period ps"
     }
-    if {![regexp {set_input_delay [^\n]*-reference_pin} $text] || ![regexp {set_output_delay [^\n]*-reference_pin} $text]} {
-      fail "$name has no port budget counted at a register"
-    }
+  }
+  if {![regexp {set_input_delay [^\n]*-reference_pin} $text] || ![regexp {set_output_delay [^\n]*-reference_pin} $text]} {
+    fail "$name has no port budget counted at a register"
   }
 }
 
@@ -92,49 +103,47 @@ set expected [dict create func [list \
     scan_clk {Reg Clk to Q} $scan_out]]
 
 set libraries {}
-foreach corner $corners {
-  foreach mode $modes {
-    set name ${design}_$mode.$corner.lib
-    if {![file isfile $path($name)]} continue
-    set file_name [file normalize $path($name)]
-    if {![regexp {library\s*\(\s*"?([^")\s]+)} [string range [read_text $file_name] 0 4000] -> library]} {
-      fail "$name has no library name"
+foreach {grade mode corner} $scenes {
+  set name ${design}_${grade}_$mode.$corner.lib
+  if {![file isfile $path($name)]} continue
+  set file_name [file normalize $path($name)]
+  if {![regexp {library\s*\(\s*"?([^")\s]+)} [string range [read_text $file_name] 0 4000] -> library]} {
+    fail "$name has no library name"
+    continue
+  }
+  if {$library ne "${design}_${grade}_${mode}_$corner"} {
+    fail "$name holds library $library"
+  }
+  if {$file_name ni $libraries} {
+    if {[catch {read_liberty $file_name} message]} {
+      fail "$name does not read: $message"
       continue
     }
-    if {$library ne "${design}_${mode}_$corner"} {
-      fail "$name holds library $library"
-    }
-    if {$file_name ni $libraries} {
-      if {[catch {read_liberty $file_name} message]} {
-        fail "$name does not read: $message"
-        continue
-      }
-      lappend libraries $file_name
-    }
-    set cell [get_lib_cells -quiet $library/$design]
-    if {$cell eq ""} {
-      fail "$name has no cell $design"
-      continue
-    }
-    set arcs {}
-    foreach arc_set [$cell timing_arc_sets] {
-      dict lappend arcs "[[$arc_set from] name] [$arc_set role]" [[$arc_set to] name]
-    }
-    foreach {clock role ports} [dict get $expected $mode] {
-      set reached [expr {[dict exists $arcs "$clock $role"] ? [dict get $arcs "$clock $role"] : {}}]
-      foreach port $ports {
-        if {$port ni $reached} {
-          fail "$name has no $role arc from $clock to $port"
-        }
+    lappend libraries $file_name
+  }
+  set cell [get_lib_cells -quiet $library/$design]
+  if {$cell eq ""} {
+    fail "$name has no cell $design"
+    continue
+  }
+  set arcs {}
+  foreach arc_set [$cell timing_arc_sets] {
+    dict lappend arcs "[[$arc_set from] name] [$arc_set role]" [[$arc_set to] name]
+  }
+  foreach {clock role ports} [dict get $expected $mode] {
+    set reached [expr {[dict exists $arcs "$clock $role"] ? [dict get $arcs "$clock $role"] : {}}]
+    foreach port $ports {
+      if {$port ni $reached} {
+        fail "$name has no $role arc from $clock to $port"
       }
     }
-    if {$mode eq "func"} {
-      dict for {key ports} $arcs {
-        lassign $key from
-        foreach port [lsort -unique [concat $from $ports]] {
-          if {$port in $raw_resets} {
-            fail "$name has a [lrange $key 1 end] arc from $from to $port, which the constraints remove"
-          }
+  }
+  if {$mode eq "func"} {
+    dict for {key ports} $arcs {
+      lassign $key from
+      foreach port [lsort -unique [concat $from $ports]] {
+        if {$port in $raw_resets} {
+          fail "$name has a [lrange $key 1 end] arc from $from to $port, which the constraints remove"
         }
       }
     }
@@ -168,32 +177,34 @@ proc clock_to_output {text} {
   return $delays
 }
 
-# Each view is written in a session with its own corner alone, so the fast view must be faster.
-# With the slow corner loaded as well, it would take the slow clock-to-output and hide hold misses.
-foreach mode $modes {
-  set slow ${design}_$mode.ss.lib
-  set fast ${design}_$mode.ff.lib
-  if {![file isfile $path($slow)] || ![file isfile $path($fast)]} continue
-  set slow_delays [clock_to_output [read_text $path($slow)]]
-  set fast_delays [clock_to_output [read_text $path($fast)]]
-  if {[dict size $slow_delays] == 0} {
-    fail "$slow has no clock-to-output arc"
-    continue
-  }
-  set slower {}
-  dict for {port delay} $slow_delays {
-    if {![dict exists $fast_delays $port]} {
-      fail "$fast has no clock-to-output arc to $port"
-    } elseif {[dict get $fast_delays $port] >= $delay} {
-      lappend slower "$port [dict get $fast_delays $port] against $delay"
+# Each view is written in a session with its own corner alone, so the ff view must be faster than
+# the ss view. With ss loaded as well, it would take the slow clock-to-output and hide hold misses.
+foreach grade $grades {
+  foreach mode $modes {
+    set slow ${design}_${grade}_$mode.ss.lib
+    set fast ${design}_${grade}_$mode.ff.lib
+    if {![file isfile $path($slow)] || ![file isfile $path($fast)]} continue
+    set slow_delays [clock_to_output [read_text $path($slow)]]
+    set fast_delays [clock_to_output [read_text $path($fast)]]
+    if {[dict size $slow_delays] == 0} {
+      fail "$slow has no clock-to-output arc"
+      continue
     }
-  }
-  if {[llength $slower]} {
-    fail "$fast clock-to-output is not below ${slow}'s at [llength $slower] outputs ([lindex $slower 0] ps)"
-  }
-  set port [lindex [lsort [dict keys $slow_delays]] 0]
-  if {[dict exists $fast_delays $port]} {
-    puts "handoff: $mode clock-to-output at [dict size $slow_delays] outputs, $port [dict get $slow_delays $port] ps at ss and [dict get $fast_delays $port] ps at ff"
+    set slower {}
+    dict for {port delay} $slow_delays {
+      if {![dict exists $fast_delays $port]} {
+        fail "$fast has no clock-to-output arc to $port"
+      } elseif {[dict get $fast_delays $port] >= $delay} {
+        lappend slower "$port [dict get $fast_delays $port] against $delay"
+      }
+    }
+    if {[llength $slower]} {
+      fail "$fast clock-to-output is not below ${slow}'s at [llength $slower] outputs ([lindex $slower 0] ps)"
+    }
+    set port [lindex [lsort [dict keys $slow_delays]] 0]
+    if {[dict exists $fast_delays $port]} {
+      puts "handoff: $grade $mode clock-to-output at [dict size $slow_delays] outputs, $port [dict get $slow_delays $port] ps at ss and [dict get $fast_delays $port] ps at ff"
+    }
   }
 }
 
@@ -201,4 +212,4 @@ if {$failures} {
   puts "handoff: $failures faults in $out"
   exit 1
 }
-puts "handoff: [llength $names] files in $out, constraints stand alone, timing views read back with their port arcs, no raw reset arc in func, fast views faster"
+puts "handoff: [llength $names] files in $out, constraints stand alone at their grade's periods, timing views read back with their port arcs, no raw reset arc in func, ff views faster than ss"

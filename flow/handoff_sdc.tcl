@@ -27,4 +27,5 @@ if {$mode eq "shift"} {
   puts "handoff: scan_en held at [llength $scan_enables] scan enables and released at [llength $gate_enables] clock gates"
 }
 
-write_sdc -digits 6 $out/${design}_$mode.$corner.sdc
+set grade $::env(HANDOFF_GRADE)
+write_sdc -digits 6 $out/${design}_${grade}_$mode.$corner.sdc

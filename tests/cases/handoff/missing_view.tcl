@@ -1,3 +1,3 @@
-# expect: wte_shift.ff.lib is missing
-# the fast shift view was never written
-set path(wte_shift.ff.lib) $out/absent/wte_shift.ff.lib
+# expect: wte_mission_shift.ff.lib is missing
+# the mission grade's shift view at ff was never written
+set path(wte_mission_shift.ff.lib) $out/absent/wte_mission_shift.ff.lib
