@@ -1239,3 +1239,58 @@ start phase drawn from the seed, so that every run visits every 1 ps offset
 of a trace rising edge from a core rising edge, exact coincidence included,
 and fails if it does not. The project regression runs every testbench run at
 the mission's 1.0 ns and at 0.909 ns.
+
+Release 2.3
+-----------
+
+Release 2.3 adds a speed grade for the GPU's faster part, whose cluster spine
+runs at 1.1 GHz. One routed layout is signed off at both grades, in the
+outline, pins, macro places and power grid of 2.2, so the chip sees the same
+abstract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mission grade (ps)
+     - Fast grade (ps)
+   * - ``core_clk``
+     - 1,000
+     - 909
+   * - ``cfg_clk`` (core_clk / 2, edge-aligned)
+     - 2,000
+     - 1,818
+   * - ``trace_clk`` (asynchronous)
+     - 1,250
+     - 1,136
+   * - ``scan_clk``
+     - 10,000
+     - 10,000
+
+The ratio of trace_clk to core_clk stays 0.8, so the link carries the same
+102.4 bits per core cycle and every throughput figure holds cycle for cycle.
+Every other target holds at both grades in the same absolute figures:
+uncertainties, derates, port budgets, hold at every corner, clock trees, hold
+buffers, SLVT share and IR drop. The port budgets stay absolute because the
+SMs, the trace fabric and the control bus give them in time.
+
+The functional constraints take the grade from ``WTE_GRADE``. The bound on
+the Gray pointers, the reset indications, the last flags and the raw resets
+is 0.8 ns at both grades: the pointer bits must reach their synchronizer
+within one fast core period of each other, and since the bound ignores clock
+latency it leaves room for 80 ps of clock spread and 30 ps of jitter
+(909 - 80 - 30, rounded down).
+
+Two paths missed the fast core period as ripple chains, and the RTL builds
+them in log depth. The function at the ports is unchanged, which equivalence
+shows against the 2.2 netlist.
+
+- Each 48-bit counter takes its carries from a prefix tree of ANDs (six
+  levels) instead of an adder.
+- The filter's address range compares are trees of two-bit merges of
+  (greater, equal) pairs, six levels deep, instead of relational operators.
+
+The layout closes at the fast grade, whose periods are the shorter, and the
+mission grade is judged on the same database. Synthesis times paths with a
+late cell derate of 1.10, 5% over the layout's, as room for what placement
+and the clock tree take.
