@@ -1281,16 +1281,14 @@ within one fast core period of each other, and since the bound ignores clock
 latency it leaves room for 80 ps of clock spread and 30 ps of jitter
 (909 - 80 - 30, rounded down).
 
-Two paths missed the fast core period as ripple chains, and the RTL builds
-them in log depth. The function at the ports is unchanged, which equivalence
-shows against the 2.2 netlist.
-
-- Each 48-bit counter takes its carries from a prefix tree of ANDs (six
-  levels) instead of an adder.
-- The filter's address range compares are trees of two-bit merges of
-  (greater, equal) pairs, six levels deep, instead of relational operators.
+The RTL is that of 2.2. At the fast period two paths of the 2.2 netlist,
+which was synthesized for 1,000 ps, miss as ripple chains: a 48-bit
+counter's carry and the filter's 45-bit address range compare. Synthesized
+for 909 ps with a margin, the same RTL builds both fast enough, and no path
+of the fast grade calls for a change of the RTL.
 
 The layout closes at the fast grade, whose periods are the shorter, and the
 mission grade is judged on the same database. Synthesis times paths with a
 late cell derate of 1.10, 5% over the layout's, as room for what placement
-and the clock tree take.
+and the clock tree take. Without it, synthesis at 909 ps met its own
+estimate while the range compare missed by 64 ps at placement.

@@ -11,19 +11,6 @@ module wte_counters (
   output logic [3:0]  dropped
 );
 
-  // Each increment takes its carries from a prefix tree of ANDs, six gates deep, because the
-  // ripple carry that synthesis builds from an adder misses the fast grade's core period.
-  function automatic logic [47:0] increment(input logic [47:0] value, input logic enable);
-    logic [47:0] ones;
-    ones = value;
-    for (int span = 1; span < 48; span *= 2) begin
-      for (int bit_index = 47; bit_index >= span; bit_index--) begin
-        ones[bit_index] = ones[bit_index] & ones[bit_index - span];
-      end
-    end
-    return value ^ ({ones[46:0], 1'b1} & {48{enable}});
-  endfunction
-
   logic [47:0] beats_q;
   logic [47:0] events_q [4];
   logic [47:0] packets_q [4];
@@ -39,11 +26,11 @@ module wte_counters (
         drops_q[sm] <= '0;
       end
     end else begin
-      beats_q <= increment(beats_q, beat_written);
+      beats_q <= beats_q + 48'(beat_written);
       for (int sm = 0; sm < 4; sm++) begin
-        events_q[sm] <= increment(events_q[sm], event_taken[sm]);
-        packets_q[sm] <= increment(packets_q[sm], enq_pulse[sm]);
-        drops_q[sm] <= increment(drops_q[sm], drop_pulse[sm]);
+        events_q[sm] <= events_q[sm] + 48'(event_taken[sm]);
+        packets_q[sm] <= packets_q[sm] + 48'(enq_pulse[sm]);
+        drops_q[sm] <= drops_q[sm] + 48'(drop_pulse[sm]);
       end
     end
   end
