@@ -511,3 +511,67 @@ trace_clk against core_clk, rests on one finding against the 2.1 testbench.
        checks of edges less than 1 ns apart (``make wrappers-fault``);
        phase coverage in every run (``make bench-phase-cases``);
        ``make regress``, 2,340 of 2,340 runs, run 018
+
+Review of release 2.3
+---------------------
+
+The plan for release 2.3, one layout signed off at the mission grade and at a
+1.1 GHz grade (core_clk 909 ps, cfg_clk 1,818 ps, trace_clk 1,136 ps), was
+reviewed against the requirements, the sign-off command's documentation and
+the 2.1 constraints, bench and records. Its four findings are numbered T1 to
+T4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - A fast configuration that includes the mission's limits fails the
+       lock, which wants the limits file of the configuration's own name.
+       Even with the lock passing, the mission's periods are only the
+       longest allowed, so a fast run whose grade fell back to the mission's
+       clocks would still pass.
+     - serious
+     - The fast configuration includes its own limits, which include the
+       mission's and add goals on the three functional periods (at most
+       0.9091, 1.8182 and 1.1364 ns) and on the crossing bound (0.8 ns).
+       The constraints take the grade from one variable that each
+       configuration sets.
+     - the lock and goals of ``signoff/wte_fast.toml`` in every sign-off
+       run; a fast run at the mission's periods fails its goals, run 020
+   * - T2
+     - The power check runs the workload at the SDC's period within 1%.
+       With the mission's design file the bench runs at 1.0 ns against a
+       909 ps SDC, so power and IR drop fail at the fast grade.
+     - serious
+     - The fast configuration names its own design file with the fast
+       clocks, so the bench, gate simulation, workload and power run at the
+       fast periods.
+     - bench, power and IR drop of ``signoff/wte_fast.toml``; the 2.2 RTL
+       passes the twelve sign-off runs at 0.909 ns, run 020
+   * - T3
+     - A 0.9 ns bound on the Gray pointers, set with
+       ``-ignore_clock_latency``, leaves no room for the spread of the
+       launch and capture clocks (up to 80 ps) or for 30 ps of jitter, so
+       pointer bits could arrive more than one fast core period apart while
+       every constraint passes.
+     - minor
+     - The pointers, reset indications, last flags and raw resets take one
+       bound of 0.8 ns (909 - 80 - 30) at both grades, with the reason in
+       the constraints.
+     - sign-off slack of the synchronizer first stages at both grades, and
+       the worst crossing path of each grade, run 020
+   * - T4
+     - The budget counted only the core clock's loss of 91 ps. Trace paths
+       lose 114 ps and cfg paths 182 ps with absolute port budgets, and the
+       2:1 paths get one core period with cfg's uncertainty (about 720 ps),
+       so a cfg path with 100 ps at the mission grade would miss by 80 ps.
+     - minor
+     - The plan states each clock's loss, and the first step lists failing
+       endpoints by path group against it.
+     - the 2.2 layout timed at the fast grade by path group, run 020

@@ -209,6 +209,17 @@ give the cause and fix of each run that decided something.
      - 0 judged
      - 8,607
 
+   * - 20, the 2.2 layout at the fast grade
+     - 2.2 layout and netlist
+     - sign-off slack of the 2.2 layout at 909 ps, path groups, placement
+       of the 2.2 netlist at 909 ps
+     - -49.4 at 909 ps (placed: -129)
+     - -1,650
+     - +9.0 (shift, FF)
+     - 0
+     -
+     - 8,607
+
 Records
 -------
 
@@ -234,3 +245,4 @@ Records
    017-release-2.1
    018-trace-crossing-phases
    019-release-2.2
+   020-fast-grade-first-step
