@@ -115,7 +115,7 @@ endef
 
 OWN_CHECKS := own-checks check-floorplan-routed check-clocks hold-report chain-picture handoff
 OWN_CHECK_CASES := own-checks-cases check-floorplan check-floorplan-cases check-clocks-cases hold-report-cases \
-  csr-hold csr-hold-cases wrappers-fault lec-fault gds-cases floorplan-picture handoff-cases abstract-compare-cases chain-picture-cases \
+  csr-hold csr-hold-cases filter-range filter-range-cases wrappers-fault lec-fault gds-cases floorplan-picture handoff-cases abstract-compare-cases chain-picture-cases \
   bench-phase-cases
 
 # the sign-off command, and the project's own checks, which it does not make
@@ -130,7 +130,7 @@ release: $(SIGNOFF_INPUTS)
 
 # continuous integration
 .PHONY: ci
-ci: function bench-fast wrappers wrappers-fault bench-phase-cases csr-hold csr-hold-cases synth place check-floorplan early lec-placed
+ci: function bench-fast wrappers wrappers-fault bench-phase-cases csr-hold csr-hold-cases filter-range filter-range-cases synth place check-floorplan early lec-placed
 
 # own sign-off scripts
 # these cover the targets that the sign-off command does not measure, and CHECK_LAYOUT names the
