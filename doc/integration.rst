@@ -193,18 +193,30 @@ loaded a timing view takes the slow corner's clock-to-output at the fast one.
      - parasitics of the routed layout at each corner
      - run 009 (release 1.0), release 1.1 hand-off, runs 013 and 014
        (release 2.0), run 016 (release 2.1)
-   * - ``wte_func.ss.sdc`` and the like, for ``func`` and ``shift`` at
+   * - ``wte_mission_func.ss.sdc``, ``wte_fast_func.ss.sdc`` and the like,
+       for each grade (``mission``, ``fast``), ``func`` and ``shift`` at
        ``ss``, ``tt`` and ``ff``
-     - constraints of one mode at one corner, standing alone, for timing the
-       block from its netlist or DEF and its SPEF
+     - constraints of one grade and mode at one corner, standing alone, for
+       timing the block from its netlist or DEF and its SPEF. Up to release
+       2.2 they were named ``wte_func.ss.sdc`` and so on, at the mission grade.
      - release 1.1 hand-off, runs 013 and 014 (release 2.0), run 016
        (release 2.1)
-   * - ``wte_func.ss.lib`` and the like, for ``func`` and ``shift`` at
-       ``ss``, ``tt`` and ``ff``
-     - timing view of one mode at one corner, cell ``wte`` in library
-       ``wte_func_ss`` and so on
+   * - ``wte_mission_func.ss.lib``, ``wte_fast_func.ss.lib`` and the like,
+       for each grade, ``func`` and ``shift`` at ``ss``, ``tt`` and ``ff``
+     - timing view of one grade and mode at one corner, cell ``wte`` in
+       library ``wte_fast_func_ss`` and so on (``wte_func_ss`` up to 2.2)
      - release 1.1 hand-off, runs 013 and 014 (release 2.0), run 016
        (release 2.1)
+
+From release 2.3 the block is signed off at two speed grades on one layout,
+and the chip takes the constraints and views of the grade it runs at. The
+``mission`` files time core_clk at 1,000 ps, cfg_clk at 2,000 ps and
+trace_clk at 1,250 ps, and the ``fast`` files at 909, 1,818 and 1,136 ps.
+Port budgets, uncertainties and bounds are the same in both. The timing views
+of the two grades differ only in their library names, because a view's port
+arcs do not depend on the clock period, and the hand-off check therefore
+reads each grade's clock periods from its constraints. The ``shift`` files
+are equal for both grades apart from their names.
 
 The constraints and timing views of run 009 came from earlier rules. Their
 port budgets were resolved by the layout tool's timer, the shift files held
@@ -275,13 +287,17 @@ functional enables free. OpenSTA then passes the clock through every gate on
 the kit's own Liberty, and the timed paths stay the same, because
 ``scan_en`` has no input delay in ``shift``.
 
-``make handoff`` times each mode and corner twice in OpenSTA on the hand-off
-DEF and SPEF (``make handoff-sta``). The project's constraints are timed as
+``make handoff`` times each grade, mode and corner twice in OpenSTA on the
+hand-off DEF and SPEF (``make handoff-sta``). The project's constraints are timed as
 sign-off reads them, in the session that writes the file, and the hand-off
 file is timed alone, on the kit's own Liberty, in a session of its own. The
 target fails on a warning while the hand-off files are read, on any
 unconstrained endpoint or register without a clock, on a missing report and
-on any endpoint whose setup or hold slack differs between the two. Each mode
+on any endpoint whose setup or hold slack differs between the two. At the
+fast grade OpenSTA warns, on the project's constraints, that core_clk and
+trace_clk have no common period (909 and 1,136 ps). Every path between them is
+under a ``set_max_delay`` bound, so the warning moves no slack. The hand-off
+files time the same paths without it, and the target lists it as a note. Each mode
 and corner has about 22,270 setup and 22,270 hold endpoints in 2.0 (24,850
 in 1.1). The ``sta``
 program, reading ``wte.v`` in place of the DEF, gave the same slack at every
@@ -340,8 +356,8 @@ warns only that the fill and tap cells in the netlist have no timing model.
 The 1.0 rows come from the release 1.1 hand-off rules on the 1.0 layout, and
 the 1.1 rows from the release 1.1 hand-off, the 2.0 rows from runs 013
 and 014, which gave the same figures, and the 2.1 rows from run 016. ``HANDOFF_STA_SDC`` times other
-constraints in place of the hand-off's, with ``{mode}`` and ``{corner}`` in
-the path, and ``HANDOFF_STA_NAME`` keeps their reports apart. Given the files
+constraints in place of the hand-off's, with ``{grade}``, ``{mode}`` and
+``{corner}`` in the path, and ``HANDOFF_STA_NAME`` keeps their reports apart. Given the files
 of the earlier rules on the 1.0 layout, the target failed at every mode and
 corner. In ``func`` 1,289 to 1,817 endpoints differed. In ``shift`` OpenSTA
 found 7,291 unconstrained endpoints, and 23,653 to 23,666 endpoints

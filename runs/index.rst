@@ -220,6 +220,17 @@ give the cause and fix of each run that decided something.
      -
      - 8,607
 
+   * - 21, the 2.3 layout at both grades
+     - 4fc32ab (RTL), 63a2ffb (record)
+     - three layouts to GDS at 909 ps, sign-off ``--record`` with both
+       configurations, PASS
+     - +42.6 at 909 ps, +133.6 at 1,000 ps
+     - 0
+     - +8.0 (shift, FF)
+     - 0
+     - 0 judged
+     - 8,584
+
 Records
 -------
 
@@ -246,3 +257,4 @@ Records
    018-trace-crossing-phases
    019-release-2.2
    020-fast-grade-first-step
+   021-release-2.3-layout
