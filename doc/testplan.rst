@@ -358,8 +358,9 @@ highest that ``design.json`` uses (13 to 42), and the ``workload`` window at
 the reset ``SYNC_INTERVAL`` of 4096 for ``QUEUE_DEPTH`` + 1 intervals
 (``+window_interval=4096 +window_syncs=N``, run ``window4096``) at the same
 seeds. Each run is made at queue depths 2, 4 and 8, and at two core periods,
-the mission's 1.0 ns and 0.909 ns, with cfg_clk and trace_clk in the same
-ratio. Every run crosses every phase of trace_clk against core_clk, each from
+the mission grade's 1.0 ns and the fast grade's 0.909 ns, with cfg_clk and
+trace_clk in the same ratio. The sign-off command's twelve runs are made at
+both grades as well, one configuration each. Every run crosses every phase of trace_clk against core_clk, each from
 its own start phase. The bench sets no
 parameter, so each depth is a copy of the RTL with ``QUEUE_DEPTH`` changed in
 the top, built in two states with the simulator. A run passes when its log
@@ -423,6 +424,30 @@ fails when its stimulus did not place the carries as each step needs.
 ``make csr-hold`` runs it, and ``make csr-hold-cases`` runs it on three
 known faults of the block, one of them the holding-register select that the
 mutant draw leaves alive in the top-level bench.
+
+Unit bench of the address range filter
+--------------------------------------
+
+The top-level bench sets a few address ranges, so a range compare that is
+wrong at one bit position only can pass it. The unit bench ``filter_tb``
+drives ``wte_filter`` alone and compares ``pass`` with its own model of the
+rule (enabled SM, warp mask bit, and the PC within ``ADDR_LOW`` and
+``ADDR_HIGH`` inclusive when the filter is on).
+
+- For every bit position of both bounds, PCs that agree with the bound above
+  that bit and differ at it, in both directions, with twelve fills of the
+  lower bits each.
+- A PC equal to a bound, and one apart across a carry out of every bit.
+- The values 0, 1, all ones less one and all ones for the PC and both
+  bounds, an empty range (``ADDR_LOW`` above ``ADDR_HIGH``), the filter off,
+  the SM disabled and each warp mask bit.
+- 4,000 random vectors from the bench's own generator, so that every
+  simulator sees the same 7,288 checks.
+
+``make filter-range`` runs it, and ``make filter-range-cases`` runs it on
+five compares that are wrong at one bit or one group of bits, as one wrong
+gate in a log-depth compare would be. Each must fail with its own first
+difference.
 
 Readings of the specification
 -----------------------------
