@@ -543,7 +543,8 @@ T4.
        The constraints take the grade from one variable that each
        configuration sets.
      - the lock and goals of ``signoff/wte_fast.toml`` in every sign-off
-       run; a fast run at the mission's periods fails its goals, run 020
+       run; the fast configuration set to the mission grade fails its three
+       period goals, run 021
    * - T2
      - The power check runs the workload at the SDC's period within 1%.
        With the mission's design file the bench runs at 1.0 ns against a
@@ -552,8 +553,9 @@ T4.
      - The fast configuration names its own design file with the fast
        clocks, so the bench, gate simulation, workload and power run at the
        fast periods.
-     - bench, power and IR drop of ``signoff/wte_fast.toml``; the 2.2 RTL
-       passes the twelve sign-off runs at 0.909 ns, run 020
+     - bench, gate simulation, power and IR drop of
+       ``signoff/wte_fast.toml`` at 909 ps; the twelve sign-off runs pass at
+       0.909 ns with the figures of 1.0 ns, runs 020 to 022
    * - T3
      - A 0.9 ns bound on the Gray pointers, set with
        ``-ignore_clock_latency``, leaves no room for the spread of the
@@ -565,7 +567,7 @@ T4.
        bound of 0.8 ns (909 - 80 - 30) at both grades, with the reason in
        the constraints.
      - sign-off slack of the synchronizer first stages at both grades, and
-       the worst crossing path of each grade, run 020
+       the worst path to each bound, runs 020 and 021
    * - T4
      - The budget counted only the core clock's loss of 91 ps. Trace paths
        lose 114 ps and cfg paths 182 ps with absolute port budgets, and the
