@@ -68,7 +68,7 @@ foreach end $ends {
   }
   set group [dict get $groups $key]
   dict incr group count
-  dict set group tns [expr {[dict get $group tns] + $slack}]
+  dict set group tns [expr {[dict get $group tns] + min($slack, 0.0)}]
   if {$slack < [dict get $group wns] || [dict get $group from] eq ""} {
     dict set group wns $slack
     dict set group from [get_full_name $start_pin]

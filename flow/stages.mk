@@ -198,3 +198,19 @@ check-floorplan-cases: $(PNR_DIR)/4_place.odb scripts/check_floorplan.tcl
 	  fi; \
 	  echo "case $$name: failed as expected"; \
 	done
+
+# failing setup endpoints by path group at the grade in WTE_GRADE, and the worst path to each
+# crossing bound (PATHS_SPEF names a sign-off extraction, else the placement estimate is used;
+# PATHS_TREE=0 before the clock tree)
+PATHS_ODB ?= $(PNR_DIR)/6_final.odb
+PATHS_SPEF ?=
+PATHS_TREE ?= 1
+PATHS_SLACK ?= 0
+PATHS_OUT ?= $(PNR_DIR)/paths.$(WTE_GRADE)
+
+.PHONY: path-groups
+path-groups: $(PATHS_ODB) flow/path_groups.tcl
+	PATHS_ODB=$(PATHS_ODB) PATHS_SPEF=$(PATHS_SPEF) PATHS_TREE=$(PATHS_TREE) PATHS_SLACK=$(PATHS_SLACK) \
+	  PATHS_OUT=$(PATHS_OUT) $(TIMING_CHECK) flow/path_groups.tcl > $(PATHS_OUT).log 2>&1 \
+	  || (tail -20 $(PATHS_OUT).log; exit 1)
+	@cat $(PATHS_OUT).groups.txt $(PATHS_OUT).crossings.txt
