@@ -231,6 +231,18 @@ give the cause and fix of each run that decided something.
      - 0 judged
      - 8,584
 
+   * - 22, release 2.3
+     - a4e67df, clean checkout
+     - ``make release``: RTL to GDS, sign-off ``--release`` PASS with both
+       configurations, own checks with their bad inputs, hand-off at both
+       grades
+     - +42.6 at 909 ps, +133.6 at 1,000 ps
+     - 0
+     - +8.0 (shift, FF)
+     - 0
+     - 0 judged
+     - 8,584
+
 Records
 -------
 
@@ -258,3 +270,4 @@ Records
    019-release-2.2
    020-fast-grade-first-step
    021-release-2.3-layout
+   022-release-2.3
