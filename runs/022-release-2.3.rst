@@ -143,6 +143,10 @@ Not run
 -------
 
 DRC was judged on the sign-off command's default draw of 46 of the 228
-windows. Gate-level timing simulation was not run, and the figures that rest
+windows in the release run. Two more draws on the same GDS (``--seed 2`` and
+``--seed 3``, with ``--only drc``) passed with 0 violations, and the three
+runs together judged 103 windows (``make drc-windows``). The other 125 were
+never judged: 54 over the macros, 19 along the edges and in corners, and 49
+in the core. Gate-level timing simulation was not run, and the figures that rest
 on the macros' typical-only views (paths through the macros, power, IR drop)
 are estimates.
