@@ -135,6 +135,9 @@ on 11 layers.
 Regression and CI
 -----------------
 
+Release 2.2 stays buildable: ``make gds`` in a fresh clone at tag ``v2.2``
+rebuilt its routed DEF byte for byte (sha256 021b650f...).
+
 ``make regress`` on the RTL of 2.3 (that of 2.2) passed all 1,170 runs at
 1.0 ns and all 1,170 at 0.909 ns. CI (``.ci/run``) passed at commit a4e67df
 in a fresh clone with an empty HOME in 40 minutes, beside the release run.
