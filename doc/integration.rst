@@ -43,19 +43,19 @@ Clocks
    :header-rows: 1
 
    * - Clock
-     - Period
+     - Period (mission, fast grade)
      - Relation
      - Insertion and skew at every corner
    * - ``core_clk``
-     - 1.0 ns
+     - 1.0 ns, 909 ps
      - enters at the lower-left corner from the cluster spine
      - at most 350 ps, skew at most 80 ps
    * - ``cfg_clk``
-     - 2.0 ns
+     - 2.0 ns, 1,818 ps
      - same source as ``core_clk``, 2:1, rising edges aligned at the pins
      - balanced to the core tree's mean insertion within 30 ps
    * - ``trace_clk``
-     - 1.25 ns
+     - 1.25 ns, 1,136 ps
      - asynchronous to both
      - at most 350 ps, skew at most 80 ps
    * - ``scan_clk``
@@ -67,7 +67,8 @@ Port budgets count from the mean clock arrival at the registers. The chip
 must deliver ``core_clk`` and ``cfg_clk`` edge-aligned at the pins, because
 every path between them is timed as a single-cycle path of the core clock.
 Only the FIFO's Gray pointers and the reset handshake cross between the trace
-domain and the others, bounded at 1.0 ns.
+domain and the others, bounded at 0.8 ns at both grades (1.0 ns up to
+release 2.2).
 
 Port timing
 -----------
@@ -397,7 +398,7 @@ SRAM macro, and the views do not rest on the macros' typical-only timing.
        ``scan_clk``
 
 Each raw reset reaches only the first stage of its own synchronizer. The
-constraints bound that path inside the block to 1.0 ns without clock latency
+constraints bound that path inside the block to 0.8 ns without clock latency
 and check no hold on it, and a view can hold neither, so the functional
 views are written with a false path from each raw reset. The chip must time
 ``core_rst_n``, ``cfg_rst_n`` and ``trace_rst_n`` as asynchronous inputs,

@@ -20,17 +20,17 @@ Ports
      - in
      - 1
      -
-     - core clock (1.0 ns) and its active-low reset
+     - core clock (1.0 ns, or 909 ps at the fast grade) and its active-low reset
    * - ``cfg_clk``, ``cfg_rst_n``
      - in
      - 1
      -
-     - AXI4-Lite clock (2.0 ns, edge-aligned with ``core_clk``) and reset
+     - AXI4-Lite clock (2.0 ns, or 1,818 ps, edge-aligned with ``core_clk``) and reset
    * - ``trace_clk``, ``trace_rst_n``
      - in
      - 1
      -
-     - AXI4-Stream clock (1.25 ns, asynchronous) and reset
+     - AXI4-Stream clock (1.25 ns, or 1,136 ps, asynchronous) and reset
    * - ``smN_ev_valid``
      - in
      - 1
