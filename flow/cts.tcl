@@ -202,7 +202,7 @@ foreach scene $scene_names {
 # setup slack at each scan flop's output, for the chain order to weigh its hop lengths against
 set slack_file [open $results/5_1_tree.setup.txt w]
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![regexp $spare_pattern [$inst getName]]} {
     set slack [get_property [get_pins [$inst getName]/QN] slack_max]
     puts $slack_file "[$inst getName] [expr {[string is double -strict $slack] ? [format %.1f $slack] : 1e6}]"
   }

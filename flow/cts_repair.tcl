@@ -38,7 +38,7 @@ puts "cts: ss_func before repair, WNS [format %.1f $wns] ps, TNS [format %.1f $t
 proc scan_nets {} {
   set nets {}
   foreach inst [$::block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} {
+    if {![string match SDF* [[$inst getMaster] getName]] || [regexp $::spare_pattern [$inst getName]]} {
       continue
     }
     set net [[$inst findITerm SI] getNet]

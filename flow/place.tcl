@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] load.tcl]
-load_stage $results/3_scan.odb
+load_stage $results/4_2_spares.odb
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -8,8 +8,7 @@ set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_dont_use $place_dont_use
 
-global_placement -timing_driven -density $place_density -random_seed $random_seed
-
+# global placement and the spare islands are stages of their own
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # a buffer at every switching port, so that the outside sees one known cell

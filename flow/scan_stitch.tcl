@@ -54,7 +54,8 @@ proc trace_domain {net} {
 set domain_flops {}
 set unclocked {}
 foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} {
+  # spare flops stay out of the chains until a change brings them into use
+  if {![string match SDF* [[$inst getMaster] getName]] || [regexp $::spare_pattern [$inst getName]]} {
     continue
   }
   set domain [clock_domain $inst]

@@ -128,3 +128,23 @@ set scan_order_cell_length 20.0
 set scan_order_free_length 5.0
 set scan_order_setup_per_um 1.0
 set scan_order_setup_reserve 30.0
+
+# spare cells for a metal-only change
+# An island is two rows of 2.7 um: a scan flop, XOR2, AOI22 and the tie-low below, OAI22, a buffer
+# of x4 drive, two NAND2, two NOR2, two inverters and the tie-high above, all LVT.
+set spare_pattern {^spare_\d+_}
+set spare_pitch 14.0
+set spare_min_share 0.5
+set spare_domain_min 2
+set spare_rows {
+  {flop SDFHx1_ASAP7_75t_L xor2 XOR2x1_ASAP7_75t_L aoi22 AOI22x1_ASAP7_75t_L tielo TIELOx1_ASAP7_75t_L}
+  {oai22 OAI22x1_ASAP7_75t_L buf BUFx4_ASAP7_75t_L nand2_0 NAND2x1_ASAP7_75t_L nand2_1 NAND2x1_ASAP7_75t_L
+   nor2_0 NOR2x1_ASAP7_75t_L nor2_1 NOR2x1_ASAP7_75t_L inv_0 INVx1_ASAP7_75t_L inv_1 INVx1_ASAP7_75t_L
+   tiehi TIEHIx1_ASAP7_75t_L}
+}
+# each spare flop's clock is the root mux output of its island's domain, ahead of any gate
+set spare_clock_roots {
+  core  u_core_clk_mux.u_mux
+  cfg   u_cfg_clk_mux.u_mux
+  trace u_trace_clk_mux.u_mux
+}

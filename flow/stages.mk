@@ -43,10 +43,25 @@ $(PNR_DIR)/3_scan.odb: $(PNR_DIR)/2_pdn.odb $(PNR_DIR)/stamps/scan.sha
 	$(call run_stage,flow/scan_swap.tcl)
 	@grep '^scan:' $(PNR_DIR)/logs/3_scan.odb.log | grep -v kept
 
+$(PNR_DIR)/stamps/place_global.sha: flow/place_global.tcl $(FLOW_COMMON)
+	$(content_stamp)
+
+$(PNR_DIR)/4_1_global.odb: $(PNR_DIR)/3_scan.odb $(PNR_DIR)/stamps/place_global.sha
+	$(call run_stage,flow/place_global.tcl)
+
+$(PNR_DIR)/stamps/spares.sha: flow/spares.tcl $(FLOW_COMMON)
+	$(content_stamp)
+
+$(PNR_DIR)/4_2_spares.odb: $(PNR_DIR)/4_1_global.odb $(PNR_DIR)/stamps/spares.sha
+	$(call run_stage,flow/spares.tcl)
+	@grep '^spares:' $(PNR_DIR)/logs/4_2_spares.odb.log
+
+$(PNR_DIR)/4_2_spares.txt $(PNR_DIR)/4_2_spares.def: $(PNR_DIR)/4_2_spares.odb
+
 $(PNR_DIR)/stamps/place.sha: flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
 	$(content_stamp)
 
-$(PNR_DIR)/4_place.odb: $(PNR_DIR)/3_scan.odb $(PNR_DIR)/stamps/place.sha
+$(PNR_DIR)/4_place.odb: $(PNR_DIR)/4_2_spares.odb $(PNR_DIR)/stamps/place.sha
 	$(call run_stage,flow/place.tcl)
 
 $(PNR_DIR)/4_place.v $(PNR_DIR)/4_place.def: $(PNR_DIR)/4_place.odb
@@ -94,10 +109,12 @@ $(PNR_DIR)/%.png: $(PNR_DIR)/%.odb flow/picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(PNR_DIR)/$*.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -no_init flow/picture.tcl > $(PNR_DIR)/logs/$*.picture.log 2>&1
 
-.PHONY: floorplan pdn scan place place-report place-picture tree scan-order cts route gds pictures check-floorplan check-floorplan-routed check-floorplan-cases check-clocks check-clocks-cases gds-cases hold-report hold-report-cases
+.PHONY: floorplan pdn scan global-place spares place place-report place-picture tree scan-order cts route gds pictures check-floorplan check-floorplan-routed check-floorplan-cases check-clocks check-clocks-cases gds-cases hold-report hold-report-cases
 floorplan: $(PNR_DIR)/1_floorplan.odb
 pdn: $(PNR_DIR)/2_pdn.odb
 scan: $(PNR_DIR)/3_scan.odb
+global-place: $(PNR_DIR)/4_1_global.odb
+spares: $(PNR_DIR)/4_2_spares.odb
 place: $(PNR_DIR)/4_place.odb
 place-report: $(PNR_DIR)/4_place.rpt
 place-picture: $(PNR_DIR)/4_place.png
