@@ -36,6 +36,7 @@ legend_rows = [
     ("output FIFO, stream master", ["u_out_fifo", "u_axis"]),
     ("registers, counters", ["u_csr", "u_counters"]),
     ("clock tree, hold buffers, other", [None]),
+    ("spare islands", ["spare"]),
 ]
 
 # port groups, drawn in the colour of the unit they serve
@@ -61,6 +62,12 @@ macro_labels = [
 clock_cell = re.compile(r"^(clkbuf_|clkload)|clk_delay|clk_buffer$")
 hold_cell = re.compile(r"^hold\d+$")
 ignored_masters = re.compile(r"^(FILLER|TAPCELL|DECAP)")
+
+# spare cells stand apart from the units and from the shares below
+spare_cell = re.compile(r"^spare_(\d+)_")
+island_size = 13
+spare_dark = "#000000"
+island_margin = 1.5
 
 # connections that say nothing about a cell's unit
 ignored_pins = {"CLK", "SE", "SI"}
@@ -202,6 +209,7 @@ def main():
 
     # cells by role and by name
     cells = {}
+    islands = defaultdict(list)
     macros = []
     direct = {}
     role = {}
@@ -220,6 +228,10 @@ def main():
             if unit in unit_index:
                 direct[name] = unit
             continue
+        spare = spare_cell.match(plain(name))
+        if spare:
+            islands["spare_" + spare.group(1)].append(box)
+            continue
         cells[name] = box
         if unit in unit_index:
             direct[name] = unit
@@ -231,6 +243,11 @@ def main():
             role[name] = "other"
     if not macros:
         fail("no macros in the DEF")
+    short = sorted(island for island, boxes in islands.items() if len(boxes) < island_size)
+    if short:
+        fail(f"spare islands with fewer than {island_size} cells: "
+             + ", ".join(f"{island} ({len(islands[island])})" for island in short[:8])
+             + (f" and {len(short) - 8} more" if len(short) > 8 else ""))
 
     # nets that carry data between cells
     neighbours = defaultdict(list)
@@ -311,7 +328,7 @@ def main():
         edges[(group[0], group[2], edge)].append((x, y))
 
     shown = {name: label[name] if name in label and name not in role else None for name in cells}
-    draw(design, scale, die, cells, shown, macros, edges, png_path, width_px)
+    draw(design, scale, die, cells, shown, islands, macros, edges, png_path, width_px)
 
 
 def text_region(text, height, x, y, anchor, rotate=False):
@@ -327,7 +344,7 @@ def text_region(text, height, x, y, anchor, rotate=False):
     return region
 
 
-def draw(design, scale, die, cells, shown, macros, edges, png_path, width_px):
+def draw(design, scale, die, cells, shown, islands, macros, edges, png_path, width_px):
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell(design["name"])
@@ -373,6 +390,25 @@ def draw(design, scale, die, cells, shown, macros, edges, png_path, width_px):
         centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
         macro_text.insert(text_region(text, min(2.6, width * 0.4), centre[0], centre[1], ("centre", "centre"),
                                       rotate=height > width))
+
+    # spare islands
+    # Each island gets a black square with a white edge, so the mark shows on the dark units as on the light.
+    spare_shapes = layer("spare cells", colour(spare_dark))
+    halo_shapes = layer("island halo", 0, colour("#ffffff"), 1, 5)
+    mark_shapes = layer("island marks", 0, colour(spare_dark), 1, 2)
+    marked = 0
+    for boxes in islands.values():
+        outline = db.DBox()
+        for box in boxes:
+            spare_shapes.insert(um_box(box))
+            outline += um_box(box)
+            marked += 1
+        half = max(outline.width(), outline.height()) / 2 + island_margin
+        centre = outline.center()
+        square = db.DBox(centre.x - half, centre.y - half, centre.x + half, centre.y + half)
+        halo_shapes.insert(square)
+        mark_shapes.insert(square)
+    print(f"floorplan: {len(islands)} spare islands, {marked} spare cells marked")
 
     # ports
     # labels of the larger groups are placed first, and one that would overlap another moves out by a line
@@ -422,12 +458,19 @@ def draw(design, scale, die, cells, shown, macros, edges, png_path, width_px):
     column_width = (die[2] - die[0]) / 2
     bottom_lines = sum(1 for edge, _ in lines if edge == "bottom")
     legend_top = die[1] - tick - 0.6 - bottom_lines * pitch - 2.0
-    for row, (title, members) in enumerate(legend_rows):
+    visible_rows = [(title, members) for title, members in legend_rows if islands or members != ["spare"]]
+    for row, (title, members) in enumerate(visible_rows):
         x = die[0] + (row % 2) * column_width
         y = legend_top - (row // 2) * (swatch + 1.4)
         for member in members:
-            shapes = unit_shapes[member] if member else grey_shapes
-            shapes.insert(db.DBox(x, y - swatch, x + swatch, y))
+            if member == "spare":
+                square = db.DBox(x, y - swatch, x + swatch, y)
+                halo_shapes.insert(square)
+                mark_shapes.insert(square)
+                spare_shapes.insert(square.enlarged(-0.8, -0.8))
+            else:
+                shapes = unit_shapes[member] if member else grey_shapes
+                shapes.insert(db.DBox(x, y - swatch, x + swatch, y))
             x += swatch + 0.5
         legend_text.insert(text_region(title, text_height, x + 1.0, y - swatch / 2, ("left", "centre")))
 
