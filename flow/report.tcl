@@ -24,6 +24,9 @@ set cells 0
 set slvt_cells 0
 set flops 0
 set scan_flops 0
+set spare_area 0.0
+set spare_cells 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -31,6 +34,15 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } elseif {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
     set tap_area [expr {$tap_area + $area}]
+  } elseif {[regexp $spare_pattern [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spare_cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt_cells
+    }
+    if {[string match SDF* [$master getName]]} {
+      incr spare_flops
+    }
   } else {
     set cell_area [expr {$cell_area + $area}]
     incr cells
@@ -51,11 +63,15 @@ line core_area_um2 [format %.1f $core_area]
 line cell_area_um2 [format %.1f $cell_area]
 line tap_area_um2 [format %.1f $tap_area]
 line macro_area_um2 [format %.1f $macro_area]
-line utilization_pct [format %.2f [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
+line spare_area_um2 [format %.1f $spare_area]
+line utilization_pct [format %.2f [expr {100.0 * ($cell_area + $spare_area + $tap_area + $macro_area) / $core_area}]]
 line cells $cells
-line slvt_share_pct [format %.2f [expr {$cells ? 100.0 * $slvt_cells / $cells : 0.0}]]
+line spare_cells $spare_cells
+# spares count in the share, as in the SLVT check
+line slvt_share_pct [format %.2f [expr {$cells + $spare_cells ? 100.0 * $slvt_cells / ($cells + $spare_cells) : 0.0}]]
 line flops $flops
 line scan_flops $scan_flops
+line spare_flops $spare_flops
 
 # setup at the slow corner, worst slack per clock
 estimate_parasitics -placement

@@ -380,10 +380,13 @@ proc successors {net} {
 
 if {$stage eq "placed"} {
   set scan_flops {}
+  set spare_flops {}
   set plain_flops {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match SDF* $master]} {
+    if {[string match SDF* $master] && [regexp $spare_pattern [$inst getName]]} {
+      dict set spare_flops [$inst getName] 0
+    } elseif {[string match SDF* $master]} {
       dict set scan_flops [$inst getName] 0
     } elseif {[regexp {^(DFF|DHL|DLL)} $master]} {
       set kept 0
@@ -423,11 +426,18 @@ if {$stage eq "placed"} {
         break
       }
       set name [$object getName]
-      if {[dict get $scan_flops $name]} {
+      if {[dict exists $spare_flops $name]} {
+        fail "chain $chain takes in spare flop $name"
+        if {[dict get $spare_flops $name]} {
+          break
+        }
+        dict set spare_flops $name 1
+      } elseif {[dict get $scan_flops $name]} {
         fail "chain $chain passes $name twice or shares it with another chain"
         break
+      } else {
+        dict set scan_flops $name 1
       }
-      dict set scan_flops $name 1
       incr length
       set domain [domain_of $object]
       if {$domain eq ""} {
@@ -456,6 +466,22 @@ if {$stage eq "placed"} {
     fail "$missed scan flops are on no chain"
   } elseif {[llength $lengths] == $scan_chain_count} {
     pass "$scan_chain_count chains, each in one domain, [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
+  }
+
+  # spare flops, outside the chains until a change uses them
+  set outside {}
+  dict for {name seen} $spare_flops {
+    if {!$seen} {
+      lappend outside $name
+    }
+    if {[domain_of [$block findInst $name]] eq ""} {
+      fail "spare flop $name reaches no domain clock mux"
+    }
+  }
+  if {[llength $outside] > 0} {
+    puts "note: [llength $outside] spare flops outside the chains: [join [lsort $outside]]"
+  } else {
+    puts "note: no spare flops outside the chains"
   }
 }
 

@@ -189,6 +189,8 @@ proc scan_port_hop {inst} {
 
 set port_hops {scan_in 0 scan_out 0}
 set cell_area 0.0
+set spare_count 0
+set spare_area 0.0
 set classes {}
 foreach class {"cross-domain" "macro pins" "port inputs" "scan shift" "other"} {
   dict set classes $class [list 0 0.0]
@@ -196,6 +198,12 @@ foreach class {"cross-domain" "macro pins" "port inputs" "scan shift" "other"} {
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} {
+    continue
+  }
+  # spares carry no function until a change uses them, so they are in neither the classes nor the area
+  if {[regexp $spare_pattern [$inst getName]]} {
+    incr spare_count
+    set spare_area [expr {$spare_area + [area $inst]}]
     continue
   }
   set cell_area [expr {$cell_area + [area $inst]}]
@@ -226,6 +234,7 @@ set share [expr {100.0 * $total_area / $cell_area}]
 puts [format "hold: %-14s %8d %10.1f" total $total_count $total_area]
 puts [format "hold: port hops of the chains, %d cells on scan_in hops (scan shift), %d on scan_out hops" \
   [dict get $port_hops scan_in] [dict get $port_hops scan_out]]
+puts [format "hold: %d spare cells of %.1f um2 left out" $spare_count $spare_area]
 puts [format "hold: %.2f%% of %.1f um2 of standard cells, budget %.1f%%" $share $cell_area $budget_pct]
 if {$share >= $budget_pct} {
   puts "FAIL: hold cells take [format %.2f $share]% of the standard-cell area"

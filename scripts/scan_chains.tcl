@@ -43,6 +43,7 @@ proc successors {net} {
 
 # chain table
 set failures 0
+set on_chain {}
 set table [open $::env(SCAN_TABLE) w]
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set bterm [$block findBTerm scan_in\[$chain\]]
@@ -71,6 +72,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
       break
     }
     incr length
+    dict set on_chain [$object getName] $chain
     # SDFH has only QN, so every flop inverts
     incr inversions
     set net [[$object findITerm QN] getNet]
@@ -83,7 +85,25 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   puts $table "$chain $length [expr {$inversions % 2}]"
   puts "chain: $chain $length flops, [expr {$inversions % 2 ? {inverting} : {not inverting}}]"
 }
+
+# spare flops, one line each after the chains
+set outside {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match SDF* [[$inst getMaster] getName]] || ![regexp $spare_pattern $name]} {
+    continue
+  }
+  if {[dict exists $on_chain $name]} {
+    puts "chain: [dict get $on_chain $name] holds spare flop $name"
+  } else {
+    lappend outside $name
+  }
+}
+foreach name [lsort $outside] {
+  puts $table "spare $name"
+}
 close $table
+puts "spare: [llength $outside] spare flops outside the chains[expr {[llength $outside] ? ": [join [lsort $outside]]" : ""}]"
 
 if {$failures > 0} {
   exit 1

@@ -23,8 +23,12 @@ proc fail {message} {
 proc master_of {inst} {
   [$inst getMaster] getName
 }
+# spares, by name
+proc is_spare {inst} {
+  regexp $::spare_pattern [$inst getName]
+}
 proc is_hold_cell {inst} {
-  expr {[string match HB* [master_of $inst]] || [string match hold* [$inst getName]]}
+  expr {![is_spare $inst] && ([string match HB* [master_of $inst]] || [string match hold* [$inst getName]])}
 }
 proc is_data_buffer {inst} {
   regexp {^(BUF|HB|INV|CKINV)} [master_of $inst]
@@ -199,6 +203,9 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
       }
       break
     }
+    if {[is_spare $object]} {
+      fail "chain $chain holds spare flop [$object getName]"
+    }
     lappend flops $object
     set net [[$object findITerm QN] getNet]
     if {$net eq "NULL"} {
@@ -273,7 +280,12 @@ dict for {chain flops} $chains {
 # scan-shift delay cells as the hold report classes them, for a cross-check
 # the report follows buffers and delay cells only, to an SI pin and to no macro pin
 set class_cells {}
+set spare_cells 0
 foreach inst [$block getInsts] {
+  if {[is_spare $inst]} {
+    incr spare_cells
+    continue
+  }
   if {![is_hold_cell $inst]} {
     continue
   }
@@ -310,6 +322,7 @@ if {![dict size $hop_cells_all]} {
 }
 set off_hops [lmap cell [dict keys $class_cells] { if {[dict exists $hop_cells_all $cell]} continue; set cell }]
 puts "trace: [dict size $class_cells] scan-shift delay cells by the report's class, [dict size $hop_cells_all] on chain hops, [llength $off_hops] of the class on no hop"
+puts "trace: $spare_cells spare cells left out"
 
 # clock columns
 set index 0

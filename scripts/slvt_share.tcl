@@ -16,6 +16,8 @@ set max_share 28.0
 set counted 0
 set slvt 0
 set skipped 0
+set spares 0
+set spare_slvt 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
@@ -31,6 +33,13 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {$vt eq "SL"} {
     incr slvt
   }
+  # spares are cells of the layout and count in the share
+  if {[regexp $spare_pattern [$inst getName]]} {
+    incr spares
+    if {$vt eq "SL"} {
+      incr spare_slvt
+    }
+  }
 }
 if {$counted == 0} {
   puts "FAIL: no standard cells in $::env(CHECK_DEF)"
@@ -40,6 +49,10 @@ if {$counted == 0} {
 set share [expr {100.0 * $slvt / $counted}]
 puts [format "slvt: %d of %d cells (%.2f%%), limit %.1f%%, %d physical cells and macros not counted" \
   $slvt $counted $share $max_share $skipped]
+set design_cells [expr {$counted - $spares}]
+puts [format "slvt: %d spare cells counted, %d of them SLVT, and %d of %d cells (%.2f%%) without them" \
+  $spares $spare_slvt [expr {$slvt - $spare_slvt}] $design_cells \
+  [expr {$design_cells ? 100.0 * ($slvt - $spare_slvt) / $design_cells : 0.0}]]
 if {$share > $max_share} {
   puts "FAIL: SLVT share [format %.2f $share]% is over $max_share%"
   exit 1

@@ -31,9 +31,12 @@ if {$core_area <= 0.0} {
 }
 
 # fillers and decaps are left out, since they only take what placement left free
+# spares are counted apart, and in the utilization that the limit judges, since they hold their sites
 set cell_area 0.0
 set tap_area 0.0
 set macro_area 0.0
+set spare_area 0.0
+set spare_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -41,21 +44,27 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } elseif {[$master getType] eq "CORE_WELLTAP"} {
     set tap_area [expr {$tap_area + $area}]
+  } elseif {[$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW} && [regexp $spare_pattern [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spare_count
   } elseif {[$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW}} {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
+set utilization [expr {100.0 * ($cell_area + $spare_area + $tap_area + $macro_area) / $core_area}]
+set without_spares [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
 set target [expr {100.0 * $target_utilization}]
 
 # the outline is held to 1 point of the target at the floorplan. Hold buffers come later and
 # may take up to 8% of the standard-cell area, so the routed layout is allowed that much more
 set below 1.0
 set above [expr {1.0 + 0.08 * 100.0 * $cell_area / $core_area}]
-puts [format "utilization: cells %.1f, taps %.1f, macros %.1f um2 in a core of %.1f um2" \
-  $cell_area $tap_area $macro_area $core_area]
-puts [format "utilization: %.2f%%, target %.0f%% (%.1f to %.1f%% accepted)" \
-  $utilization $target [expr {$target - $below}] [expr {$target + $above}]]
+puts [format "utilization: cells %.1f, spares %.1f, taps %.1f, macros %.1f um2 in a core of %.1f um2" \
+  $cell_area $spare_area $tap_area $macro_area $core_area]
+puts [format "utilization: %d spare cells, %.1f um2, %.2f%% of the core" $spare_count $spare_area \
+  [expr {100.0 * $spare_area / $core_area}]]
+puts [format "utilization: %.2f%% with the spares, %.2f%% without, target %.0f%% (%.1f to %.1f%% accepted)" \
+  $utilization $without_spares $target [expr {$target - $below}] [expr {$target + $above}]]
 if {$utilization < $target - $below || $utilization > $target + $above} {
   fail [format "utilization %.2f%% is outside %.1f to %.1f%%" $utilization [expr {$target - $below}] [expr {$target + $above}]]
 }

@@ -38,9 +38,14 @@ module scan_shift_tb;
   int length [CHAINS];
   bit inverted [CHAINS];
   int longest = 0;
+  int spares = 0;
 
+  // spare flops are listed after the chains and stay out of the shift
   initial begin
     string table_file;
+    string text;
+    string word;
+    string spare_name;
     int file;
     int chain;
     int chain_length;
@@ -53,7 +58,17 @@ module scan_shift_tb;
     if (file == 0) begin
       $fatal(1, "scan_shift: cannot open %s", table_file);
     end
-    while ($fscanf(file, "%d %d %d", chain, chain_length, chain_inverted) == 3) begin
+    while ($fgets(text, file) != 0) begin
+      if (text.len() > 0 && text[text.len() - 1] == "\n") begin
+        text = text.substr(0, text.len() - 2);
+      end
+      if ($sscanf(text, "%s %s", word, spare_name) == 2 && word == "spare") begin
+        spares++;
+        continue;
+      end
+      if ($sscanf(text, "%d %d %d", chain, chain_length, chain_inverted) != 3) begin
+        $fatal(1, "scan_shift: cannot read line '%s' of %s", text, table_file);
+      end
       if (chain < 0 || chain >= CHAINS || chain_length < 1 || chain_length > MAX_LENGTH) begin
         $fatal(1, "scan_shift: bad line for chain %0d in %s", chain, table_file);
       end
@@ -126,7 +141,8 @@ module scan_shift_tb;
     if (failures > 0) begin
       $fatal(1, "scan_shift: FAIL, %0d of %0d chains", failures, CHAINS);
     end
-    $display("scan_shift: PASS, %0d chains, longest %0d flops", CHAINS, longest);
+    $display("scan_shift: PASS, %0d chains, longest %0d flops, %0d spare flops outside the chains", CHAINS,
+             longest, spares);
     $finish;
   end
 
