@@ -32,6 +32,7 @@ include flow/handoff.mk
 include flow/picture.mk
 include flow/trace.mk
 include flow/drc.mk
+include flow/eco.mk
 include tests/unit.mk
 include tests/regress.mk
 
@@ -116,7 +117,7 @@ endef
 OWN_CHECKS := own-checks check-floorplan-routed check-clocks hold-report chain-picture handoff
 OWN_CHECK_CASES := own-checks-cases check-floorplan check-floorplan-cases check-clocks-cases hold-report-cases \
   csr-hold csr-hold-cases filter-range filter-range-cases wrappers-fault lec-fault gds-cases floorplan-picture handoff-cases abstract-compare-cases chain-picture-cases \
-  bench-phase-cases
+  bench-phase-cases eco-cost-cases
 
 # the sign-off command, and the project's own checks, which it does not make
 signoff: $(SIGNOFF_INPUTS)
