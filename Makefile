@@ -28,6 +28,7 @@ endef
 
 include tools/tools.mk
 include flow/stages.mk
+include flow/spares.mk
 include flow/handoff.mk
 include flow/picture.mk
 include flow/trace.mk
@@ -114,9 +115,9 @@ echo "own checks:"; cat build/logs/own-checks.log; \
 exit $$status
 endef
 
-OWN_CHECKS := own-checks check-floorplan-routed check-clocks hold-report chain-picture handoff
+OWN_CHECKS := own-checks check-floorplan-routed check-clocks hold-report chain-picture handoff spares-check spares-stages
 OWN_CHECK_CASES := own-checks-cases check-floorplan check-floorplan-cases check-clocks-cases hold-report-cases \
-  csr-hold csr-hold-cases filter-range filter-range-cases wrappers-fault lec-fault gds-cases floorplan-picture handoff-cases abstract-compare-cases chain-picture-cases \
+  spares-check-cases csr-hold csr-hold-cases filter-range filter-range-cases wrappers-fault lec-fault gds-cases floorplan-picture handoff-cases abstract-compare-cases chain-picture-cases \
   bench-phase-cases eco-cost-cases
 
 # the sign-off command, and the project's own checks, which it does not make
@@ -131,7 +132,7 @@ release: $(SIGNOFF_INPUTS)
 
 # continuous integration
 .PHONY: ci
-ci: function bench-fast wrappers wrappers-fault bench-phase-cases csr-hold csr-hold-cases filter-range filter-range-cases synth place check-floorplan early lec-placed
+ci: function bench-fast wrappers wrappers-fault bench-phase-cases csr-hold csr-hold-cases filter-range filter-range-cases synth place check-floorplan spares-placed early lec-placed
 
 # own sign-off scripts
 # these cover the targets that the sign-off command does not measure, and CHECK_LAYOUT names the
