@@ -134,7 +134,8 @@ set scan_order_setup_reserve 30.0
 # of x4 drive, two NAND2, two NOR2, two inverters and the tie-high above, all LVT.
 set spare_pattern {^spare_\d+_}
 set spare_pitch 14.0
-set spare_min_share 0.5
+# At half, the strip under the FIFO macros was left 11.6 um from an island.
+set spare_min_share 0.4
 set spare_domain_min 2
 set spare_rows {
   {flop SDFHx1_ASAP7_75t_L xor2 XOR2x1_ASAP7_75t_L aoi22 AOI22x1_ASAP7_75t_L tielo TIELOx1_ASAP7_75t_L}
