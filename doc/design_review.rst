@@ -577,3 +577,82 @@ T4.
      - The plan states each clock's loss, and the first step lists failing
        endpoints by path group against it.
      - the 2.2 layout timed at the fast grade by path group, run 020
+
+Review of release 2.4
+---------------------
+
+The plan for release 2.4, the 2.3 design with spare cells in its base layers
+for a later metal-only change, was reviewed against the requirements, the
+sign-off command's documentation and the 2.3 flow, settings, floorplan and
+records, for faults in ordinary operation, at mode changes (scan shift, both
+grades, the later ECO) and against the budgets. Its five findings are
+numbered B1 to B5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - A spare register with its clock pin tied low is an unclocked
+       register. The timer lists it in both modes, at every corner and both
+       grades, and the sign-off command's constrained check fails on it, as
+       do the early check and the hand-off timing.
+     - serious
+     - Each spare register's clock joins the root mux output of its
+       island's domain before the tree is built, and the tree builder
+       balances it as a sink. D, SI and SE stay tied.
+     - the early check on the placed database with spares; ``constrained``,
+       ``clocks`` and ``slack`` at the release bars at both grades; the
+       hand-off timing; ``make spares-stages`` (every spare register on a
+       leaf of its domain's tree with no clock gate), runs 023 and 024
+   * - B2
+     - A lattice over the core less the macros leaves out the channels
+       between the macros, where each lane's state stage and the FIFO
+       control sit: a cell in the middle of lane 0's channel is at least
+       16 um from any allowed site. The allowed area is about 12,700 um2,
+       not the core less the macros, so 40 islands was too many for a 20 um
+       lattice.
+     - serious
+     - Each lane channel and the FIFO channel have a lattice of their own,
+       and the count follows from the allowed area: 71 islands outside the
+       channels, 4 in each lane channel and 2 in the FIFO channel.
+     - ``make spares-check``: the largest distance to an island by region,
+       run 023
+   * - B3
+     - An x1 gate inserted with 20 um of wire each way costs about 65 ps at
+       SS, and the xp cells are barred, while 2.3 signs off at +42.6 ps at
+       the fast grade, so an ECO on any fast-grade path with less slack
+       would fail.
+     - serious
+     - A pitch of about 14 um. The record gives the SS cost of a spare
+       NAND2 inserted at the largest reach measured, at the fast grade, and
+       lists the endpoints whose slack is below it. A change on them
+       rewires or replaces a gate, or is signed off at the mission grade
+       alone.
+     - ``make eco-cost`` on the routed database with the sign-off
+       extraction, run 023; the rule in the integration notes
+   * - B4
+     - The kit has no scan register with a reset. SDFHx1 has none, and the
+       set/reset register has no scan pins, is barred, and fails the
+       floorplan check as not a scan register.
+     - minor
+     - The spare register is SDFHx1, and a register added by an ECO takes
+       its synchronous reset through a NAND2 or NOR2 of its island.
+     - the placed floorplan check on the spare layout (89 spare
+       registers, all scan registers, outside the chains), runs 023 and 024
+   * - B5
+     - The nearest chain to a spare register can belong to another domain,
+       for a core register near the left edge a cfg chain. Spliced there,
+       the chain mixes domains, which the floorplan check fails, and shift
+       has no lockup latch to make it safe.
+     - minor
+     - A used spare register joins the nearest chain of its own domain, and
+       the change's record gives the new hops' FF hold slack in shift.
+     - the rule in the integration notes; the floorplan check's mixed-domain
+       and spare-in-chain cases (``make check-floorplan-cases``). No change
+       has used a spare yet, so no splice has been simulated.

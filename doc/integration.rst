@@ -127,6 +127,60 @@ Modes
 There are sixteen scan chains, each within one functional clock domain.
 Synchronizer stages are not on the chains.
 
+Spare cells
+-----------
+
+The base layers hold 89 islands of spare cells for a later metal-only change,
+on a lattice of about 14 um over the standard-cell area, with four islands in
+each lane's channel between its state macros and two in the FIFO channel.
+Each island is named ``spare_NN`` and holds, on two rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Masters
+   * - ``spare_NN_nand2_0``, ``spare_NN_nand2_1``
+     - ``NAND2x1_ASAP7_75t_L``
+   * - ``spare_NN_nor2_0``, ``spare_NN_nor2_1``
+     - ``NOR2x1_ASAP7_75t_L``
+   * - ``spare_NN_inv_0``, ``spare_NN_inv_1``
+     - ``INVx1_ASAP7_75t_L``
+   * - ``spare_NN_xor2``, ``spare_NN_aoi22``, ``spare_NN_oai22``
+     - ``XOR2x1_ASAP7_75t_L``, ``AOI22x1_ASAP7_75t_L``, ``OAI22x1_ASAP7_75t_L``
+   * - ``spare_NN_buf``
+     - ``BUFx4_ASAP7_75t_L``
+   * - ``spare_NN_flop``
+     - ``SDFHx1_ASAP7_75t_L``
+   * - ``spare_NN_tielo``, ``spare_NN_tiehi``
+     - ``TIELOx1_ASAP7_75t_L``, ``TIEHIx1_ASAP7_75t_L``
+
+Every logic input and the register's D, SI and SE are on the island's net
+``spare_NN_lo`` from its tie-low, and every output is open. The tie-high's
+output is free for a constant. Each spare register is clocked from a leaf of
+its island's domain tree with no clock gate on the way: 85 in the core
+domain, 2 in the cfg domain and 2 in the trace domain. The spare stage's
+record (``4_2_spares.txt`` in the layout's build folder) lists every island
+with its region and domain and every cell with its place, and
+``make spares-check`` reads a database against it.
+
+A change that uses spares must keep these rules:
+
+- A spare register brought into use joins the nearest scan chain of its own
+  clock domain, between two registers of that chain, with its SE on the
+  ``scan_en`` tree. A chain never crosses a domain, since shift has no lockup
+  latch. The change's record gives the FF hold slack in ``shift`` of the new
+  hops.
+- A register that needs a reset takes it synchronously through a NAND2 or
+  NOR2 of its island. The spare register has no reset pin.
+- A spare taken out of its tie must leave no input of its island floating:
+  each unused input stays on ``spare_NN_lo``.
+- Inserting a spare gate into a path costs delay. The cost at the islands'
+  largest reach, and the endpoints whose fast-grade slack is below it, are
+  given in the release's run record. A change on such a path must rewire or
+  replace a gate rather than insert one, or be signed off at the mission
+  grade alone.
+
 Reading the stream
 ------------------
 

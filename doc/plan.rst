@@ -1292,3 +1292,68 @@ mission grade is judged on the same database. Synthesis times paths with a
 late cell derate of 1.10, 5% over the layout's, as room for what placement
 and the clock tree take. Without it, synthesis at 909 ps met its own
 estimate while the range compare missed by 64 ps at placement.
+
+Release 2.4
+-----------
+
+Release 2.4 is the 2.3 design with spare cells in its base layers, so that a
+late change to the function can be made in the metal and via masks alone,
+with gates that already stand within a short wire of any logic. The RTL,
+constraints, outline, pins, macro places and power grid are those of 2.3,
+both grades are signed off as in 2.3, and the chip sees the same abstract.
+
+Spares stand in islands of 13 cells on two neighbouring rows, 2.7 um wide:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Cells (all LVT)
+   * - lower
+     - SDFHx1, XOR2x1, AOI22x1, TIELOx1
+   * - upper
+     - OAI22x1, BUFx4, two NAND2x1, two NOR2x1, two INVx1, TIEHIx1
+
+An island takes 1.458 um2. The mix covers what a late change in this block is
+made of (a decode or enable term, a compare or parity bit, an inversion, a
+register bit, a buffer for a long wire) and is not shaped for any one change.
+The spare register is SDFHx1, the design's own register after the scan swap,
+which has no reset because the design resets synchronously. A register added
+by an ECO takes its reset through a NAND2 or NOR2 of its island. The xp cells
+are barred by the flow, so every logic cell is x1.
+
+Every logic input, and the register's D, SI and SE, is tied to the island's
+tie-low, and every output is left open, so no spare switches. The tie-high
+stands as a constant for an ECO. Each spare register's clock joins the root
+mux output of its island's clock domain before the tree is built, so the tree
+builder balances it as a sink and the timer finds no unclocked register. An
+island takes the domain of most registers within a pitch of it, and the cfg
+and trace domains first take the two islands with the most of their
+registers around them, since the core domain holds most registers nearly
+everywhere. Spare registers stay outside the scan chains, and their faults
+are not counted, since they hold no function.
+
+Islands stand on a lattice over the core, with a pitch of about 14 um, which
+leaves no standard cell more than about 10 um in a straight line from an
+island. The lattice outside the channels between the macros has 13 columns
+and 8 rows (13.824 x 13.838 um). A square holds an island when at least 40% of
+it is allowed area, which is the core less the macros, their 2 um halos, the
+pin strips in front of the macro pins and the channels. That area is
+13,118 um2 and gives 71 islands. At half, the strip under the FIFO macros was
+left 11.6 um from an island. Each lane's channel between its state macros,
+where the state stage lives, and the FIFO channel have lattices of their own
+at the same pitch, and every square of them holds an island: 2 x 2 in each
+lane channel (501 um2 allowed each) and 1 x 2 in the FIFO channel (363 um2).
+That makes 89 islands, 1,157 cells and 129.8 um2, which is 1.5% of the
+standard-cell area and 0.65% of the core. Utilization rises by about two
+thirds of a point, inside the accepted band.
+
+The spare stage runs after global placement and before the chains are
+stitched, and saves its own database. Each island stands at the centre of
+the allowed part of its square, snapped to the nearest free legal sites, and
+is fixed, so detailed placement moves the logic around it. Logic spares and
+ties are dont_touch. Spare registers are not, because a dont_touch register
+stops the tree builder, so every later stage is checked to keep every spare
+with its master, place and ties. Scan stitching, the chain order, repair and
+the hold report leave spares out by name. The final netlist holds the spares
+and the synthesized netlist does not.

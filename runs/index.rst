@@ -271,3 +271,4 @@ Records
    020-fast-grade-first-step
    021-release-2.3-layout
    022-release-2.3
+   023-release-2.4-layout
