@@ -26,6 +26,8 @@ palette = [
 # cells that pass the scan signal on, and the scan flop's pins
 through_cell = re.compile(r"^(BUF|HB|INV|CKINV)")
 scan_flop = re.compile(r"^SDF")
+# spare flops stay outside the chains until a change uses them
+spare_cell = re.compile(r"^spare_\d+_")
 through_output = "Y"
 flop_input = "SI"
 flop_output = "QN"
@@ -158,6 +160,7 @@ def main():
 
     # cell centres and macro outlines
     centres = {}
+    spares = set()
     macros = []
     for name, (master, x, y, orient) in components.items():
         if master not in sizes:
@@ -167,6 +170,8 @@ def main():
             width, height = height, width
         if master in blocks:
             macros.append((x * scale, y * scale, x * scale + width, y * scale + height))
+        elif scan_flop.match(master) and spare_cell.match(name):
+            spares.add(name)
         elif scan_flop.match(master):
             centres[name] = (x * scale + width / 2, y * scale + height / 2)
     if not macros:
@@ -239,6 +244,8 @@ def main():
                 if name != f"scan_out[{index}]":
                     fail(f"chain {index} ends on {name}")
                 break
+            if name in spares:
+                fail(f"chain {index} takes in the spare flop {name}")
             if name in owner:
                 fail(f"chain {index} reaches {name} of chain {owner[name]} again")
             owner[name] = index
@@ -252,6 +259,7 @@ def main():
     unchained = sorted(set(centres) - set(owner))
     if unchained:
         fail(f"no chain reaches {len(unchained)} of the scan flops, {unchained[0]} among them")
+    print(f"chain_picture: {len(spares)} spare flops outside the chains")
 
     # hop lengths
     paths = []
