@@ -1,4 +1,6 @@
 import os
+
+import klayout.db as db
 import klayout.lay as lay
 
 # metal layers of the kit's layer map, M1 to M7, each drawn in its own colour
@@ -18,6 +20,40 @@ while not layers.at_end():
         props.frame_color = colours[props.source_layer]
         props.dither_pattern = 0
     layers.next()
+# spare islands from the spare stage's record, each ringed in white
+spares = os.environ.get("PICTURE_SPARES", "")
+if spares:
+    layout = view.cellview(0).layout()
+    top = view.cellview(0).cell
+    ring_layer = layout.layer(db.LayerInfo(999, 0))
+    margin = 1.5
+    width_ring = 0.6
+    islands = 0
+    with open(spares) as record:
+        for line in record:
+            words = line.split()
+            if not words or words[0] != "island":
+                continue
+            x0 = int(words[6]) / 1000.0 - margin
+            y0 = int(words[7]) / 1000.0 - margin
+            x1 = x0 + 2.7 + 2 * margin
+            y1 = y0 + 0.54 + 2 * margin
+            centre = (y0 + y1) / 2
+            y0, y1 = centre - (x1 - x0) / 2, centre + (x1 - x0) / 2
+            outer = db.Region(db.Box(db.DBox(x0, y0, x1, y1).to_itype(layout.dbu)))
+            inner = db.Region(db.Box(db.DBox(x0 + width_ring, y0 + width_ring, x1 - width_ring,
+                                             y1 - width_ring).to_itype(layout.dbu)))
+            top.shapes(ring_layer).insert(outer - inner)
+            islands += 1
+    if islands == 0:
+        raise SystemExit(f"picture: FAIL no island in {spares}")
+    props = lay.LayerPropertiesNode()
+    props.source = "999/0"
+    props.fill_color = 0xffffff
+    props.frame_color = 0xffffff
+    props.dither_pattern = 0
+    view.insert_layer(view.end_layers(), props)
+    print("picture:", islands, "spare islands ringed")
 view.set_config("background-color", "#000000")
 view.set_config("text-visible", "false")
 view.set_config("grid-visible", "false")

@@ -1,6 +1,7 @@
-# the README's picture of the routed layout, drawn from the GDS
+# the README's picture of the routed layout, drawn from the GDS, with the spare islands ringed
 $(PNR_DIR)/layout.png: $(PNR_DIR)/6_final.gds flow/layout_picture.py
 	PICTURE_GDS=$< PICTURE_LYP=$(PLATFORM_DIR)/KLayout/asap7.lyp PICTURE_PNG=$@ PICTURE_WIDTH=800 \
+	  PICTURE_SPARES=$(wildcard $(PNR_DIR)/4_2_spares.txt) \
 	  $(PYTHON_EXE) flow/layout_picture.py > $(PNR_DIR)/logs/layout_picture.log 2>&1 \
 	  || (tail -20 $(PNR_DIR)/logs/layout_picture.log; exit 1)
 
