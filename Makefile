@@ -126,11 +126,9 @@ signoff: $(SIGNOFF_INPUTS)
 
 # release: the sign-off command at the release bars, and every own check with its bad inputs and
 # the hand-off views
-# RELEASE_OPTIONS="--release --record" also renews the records of both configurations
 .PHONY: release
-RELEASE_OPTIONS ?= --release
 release: $(SIGNOFF_INPUTS)
-	@$(call with_own_checks,$(RELEASE_OPTIONS),$(OWN_CHECKS) $(OWN_CHECK_CASES))
+	@$(call with_own_checks,--release,$(OWN_CHECKS) $(OWN_CHECK_CASES))
 
 # continuous integration
 .PHONY: ci
