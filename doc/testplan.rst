@@ -449,6 +449,26 @@ five compares that are wrong at one bit or one group of bits, as one wrong
 gate in a log-depth compare would be. Each must fail with its own first
 difference.
 
+Spare cells
+-----------
+
+The spare cells hold no function, so they are checked on the layout rather
+than in simulation. ``make spares-check`` reads a stage database against the
+spare stage's record and fails when a spare is missing, has another master,
+place, orientation or placement status, or is not in the record; when an
+input is off its island's tie-low or floating, or an output drives a net;
+when a logic spare or tie has lost dont_touch or a spare flip-flop has it;
+and when a spare flip-flop's clock is tied, floating, behind a clock gate or
+of another domain than its island's, or the flip-flop stands in a chain. It
+reports the largest distance from a standard cell to an island by region.
+``make spares-stages`` runs it on every stage from the spare stage to the
+routed database, and ``make spares-check-cases`` on 16 bad inputs, among
+them a spare removed, an input floating, an output driving a net, a spare
+moved and a spare flip-flop with a tied clock. The placed floorplan check
+and the chain picture list the spare flip-flops apart and fail on one taken
+into a chain (``spare_in_chain``), and scan shift runs through every chain
+with the spares in the netlist.
+
 Readings of the specification
 -----------------------------
 
