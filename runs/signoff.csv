@@ -13,19 +13,19 @@ wte,bench_trace_drift_ps,-0.25
 wte,bench_trace_period_ps,1249.75
 wte,bench_trace_start_phase_ps,243
 wte,bench_window_sync_beats,44
-wte,cell_area_um2,8584.15
+wte,cell_area_um2,8721.55
 wte,core_area_um2,19894.1
 wte,die_area_um2,21167.4
 wte,excepted_endpoints,46
 wte,exceptions,10
-wte,hold_slack_ns,0.007998
+wte,hold_slack_ns,0.007096
 wte,max_delays_ns,0.8
 wte,period_ns,1
-wte,power_mw,91.3935
-wte,setup_slack_ns,0.133646
+wte,power_mw,91.5515
+wte,setup_slack_ns,0.127706
 wte,synth_cells,51319
 wte,timed_endpoints,44532
-wte,wire_length_um,359418
+wte,wire_length_um,360831
 wte_eco1,bench_cycles,7066
 wte_eco1,bench_dropped_packets,0
 wte_eco1,bench_events_per_cycle,4
@@ -59,16 +59,16 @@ wte_fast,bench_trace_drift_ps,-0.25
 wte_fast,bench_trace_period_ps,1136
 wte_fast,bench_trace_start_phase_ps,551
 wte_fast,bench_window_sync_beats,44
-wte_fast,cell_area_um2,8584.15
+wte_fast,cell_area_um2,8721.55
 wte_fast,core_area_um2,19894.1
 wte_fast,die_area_um2,21167.4
 wte_fast,excepted_endpoints,46
 wte_fast,exceptions,10
-wte_fast,hold_slack_ns,0.007998
+wte_fast,hold_slack_ns,0.007096
 wte_fast,max_delays_ns,0.8
 wte_fast,period_ns,0.909
-wte_fast,power_mw,99.1004
-wte_fast,setup_slack_ns,0.042646
+wte_fast,power_mw,99.2741
+wte_fast,setup_slack_ns,0.036706
 wte_fast,synth_cells,51319
 wte_fast,timed_endpoints,44532
-wte_fast,wire_length_um,359418
+wte_fast,wire_length_um,360831
