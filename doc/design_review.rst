@@ -622,7 +622,7 @@ numbered B1 to B5.
        and the count follows from the allowed area: 71 islands outside the
        channels, 4 in each lane channel and 2 in the FIFO channel.
      - ``make spares-check``: the largest distance to an island by region,
-       run 023
+       runs 023 and 024
    * - B3
      - An x1 gate inserted with 20 um of wire each way costs about 65 ps at
        SS, and the xp cells are barred, while 2.3 signs off at +42.6 ps at
@@ -635,7 +635,7 @@ numbered B1 to B5.
        rewires or replaces a gate, or is signed off at the mission grade
        alone.
      - ``make eco-cost`` on the routed database with the sign-off
-       extraction, run 023; the rule in the integration notes
+       extraction, runs 023 and 024; the rule in the integration notes
    * - B4
      - The kit has no scan register with a reset. SDFHx1 has none, and the
        set/reset register has no scan pins, is barred, and fails the

@@ -272,3 +272,4 @@ Records
    021-release-2.3-layout
    022-release-2.3
    023-release-2.4-layout
+   024-release-2.4
