@@ -350,10 +350,12 @@ module wte_csr (
 
   // capture control
   // capture_start leads capturing by one cycle, so the synced and age vectors
-  // are clear before the first event is accepted
+  // are clear before the first event is accepted. A core reset holds the
+  // capture state at ENABLE, because the port takes events from the first
+  // cycle after the reset.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      capturing_q <= 1'b0;
+      capturing_q <= enable_copy_q;
       capture_start_q <= 1'b0;
       link_up_q <= 1'b0;
     end else begin
@@ -458,7 +460,7 @@ module wte_csr (
     case (ar_word_q)
       WORD_ID: read_data = BLOCK_ID;
       WORD_CTRL: read_data = {29'b0, addr_filter_q, 1'b0, enable_q};
-      WORD_STATUS: read_data = {24'b0, dropped, link_up_q, flush_done_q, flush_state_q != FLUSH_IDLE, capturing_q};
+      WORD_STATUS: read_data = {24'b0, dropped, link_up_q, flush_done_q, flush_state_q != FLUSH_IDLE, capturing_q && core_rst_n};
       WORD_SM_ENABLE: read_data = {28'b0, sm_enable_q};
       WORD_WARP_MASK_LO: read_data = warp_mask_q[31:0];
       WORD_WARP_MASK_HI: read_data = warp_mask_q[63:32];

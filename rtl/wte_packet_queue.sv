@@ -110,15 +110,16 @@ module wte_packet_queue #(
   end
 
   // the marker carries a drop of the same cycle, since no packet can enter between them
-  // A full packet refused for FIFO room is left out of the marker: its warp is unsynced anyway, and a
-  // marker for each refusal would take the link bandwidth that the resync needs.
+  // A refused full packet is left out of the marker, whether it met the FIFO or the queue limit. Its
+  // warp is unsynced anyway, and a marker for each refusal would take the link bandwidth that the
+  // resync needs.
   logic         admission_drop;
   logic         marked_drop;
   logic [15:0]  dropped_total;
   logic [159:0] marker;
   logic [2:0]   packet_slot;
 
-  assign admission_drop = pkt_valid & ~link_down & ~space_refused & full_refused;
+  assign admission_drop = pkt_valid & ~link_down & full_refused;
   assign marked_drop    = drop & ~admission_drop;
   assign dropped_total  = (dropped == 16'hffff) ? dropped : dropped + {15'd0, marked_drop};
   assign marker        = {136'd0, dropped_total, SM_CODE, 4'h1};
