@@ -143,10 +143,11 @@ are low while the cfg domain is in reset.
 
 A read and a write may be taken in the same cycle. When they address the same
 register, the read returns the value before the write. A write applies
-``s_axil_wstrb`` byte by byte to read-write fields. An address that is not
-listed below answers DECERR (``2'b11``) on reads and writes and changes
-nothing, with read data zero. Writes to read-only registers are ignored and
-answer OKAY. The two low address bits are ignored.
+``s_axil_wstrb`` byte by byte to read-write fields, and a W1 field acts only
+when its byte is strobed. An address that is not listed below answers DECERR
+(``2'b11``) on reads and writes and changes nothing, with read data zero.
+Writes to read-only registers are ignored and answer OKAY. The two low address
+bits are ignored.
 
 Registers
 ---------
@@ -190,7 +191,8 @@ Registers
      - 0
      - RO
      - 0
-     - ``CAPTURING``: the lanes accept events
+     - ``CAPTURING``: the lanes accept events. Reads 0 while the core domain
+       is in reset.
    * -
      -
      - 1
@@ -323,7 +325,12 @@ Requests that meet
    * - an event and a filter write in one cycle
      - the core copy of the settings follows the register two core cycles
        after the write takes effect. Events in those two cycles may see either
-       setting. Events after them see the new one.
+       setting. Events after them see the new one. The filter settings that one
+       write changes reach the lanes together, so no event sees a mix of old
+       and new ones. A cfg reset acts as a write of every reset value.
+   * - an event and a write of ``CTRL.ENABLE`` (a ``FLUSH`` write included)
+     - events in the three core cycles after the write takes effect may see
+       the capture running or stopped. Later events see the new state.
    * - an AXI4-Lite read and write in one cycle
      - both are served. A read of the written register returns the old value.
    * - a counter read while it counts
@@ -333,8 +340,9 @@ Requests that meet
      - the counter is zero after the clear, and counts from the next cycle
    * - a flush during traffic
      - the capture stops, events are rejected, the walk sends the pending
-       atoms of every synced warp, and no walk packet is dropped
-   * - a drop while an overflow marker waits
+       atoms of every synced warp, and no walk packet is dropped while the
+       link is up
+   * - a drop other than a refused full packet while an overflow marker waits
      - the dropped count grows by one, and one marker carries the total
    * - a capture start during a flush
      - ``ENABLE`` reads 1 at once. The capture starts one or two core cycles
@@ -345,6 +353,10 @@ Requests that meet
        capture start may come before or after any walk packet still waiting.
    * - a flush while the capture is stopped and nothing is pending
      - the walk runs, sends nothing, and ``FLUSH_DONE`` is set
+   * - a ``STATUS`` read whose address is taken after the response to a
+       ``FLUSH`` write
+     - shows ``FLUSH_BUSY`` or that flush's ``FLUSH_DONE``, unless a capture
+       start or a core or cfg reset has come between
    * - a write or read to an unmapped address
      - DECERR, nothing changes, read data 0
    * - a ``STATUS`` read in the cycle of a drop

@@ -101,7 +101,8 @@ that travels down the lane's pipeline differs from its value in the previous
 cycle. The timestamp travels every cycle, with or without an event, so a lane
 that is idle for a whole timestamp range still ages its warps out. On a
 rotation ``seen_previous`` takes ``seen_current`` and ``seen_current`` is
-cleared. A warp is recent when either bit is set. A warp that is not recent
+cleared. An event whose timestamp starts a new half sees the vectors already
+rotated. A warp is recent when either bit is set. A warp that is not recent
 may be more than 2^20 ticks past its last packet, so its timestamp delta could
 alias, and it sends a full packet.
 
@@ -236,7 +237,7 @@ equal to 0x4 (type 0x4 in nibble 0, all other bits zero). Every other beat has
 - after every core reset, and after every trace reset, before any packet,
 - at every capture start, ahead of every packet still waiting in the queues
   and the tree,
-- once the number of beats written since the last sync beat reaches
+- once the number of beats written since the last sync beat reaches or exceeds
   ``SYNC_INTERVAL`` (4096 after reset, 0 turns periodic sync beats off). The
   packets that the root has already taken are written first, the last beat
   padded. The root holds fewer than 32 nibbles after each beat it writes and
@@ -259,10 +260,10 @@ would take more than the 6.25% that the rated load leaves. The reset value of
 4096 costs 0.05% of the link.
 
 A partly filled beat is padded with zero nibbles and written before a sync
-beat, after 16 core cycles without a new packet, and at the end of a flush. A
-decoder discards a partial packet when a sync beat arrives and starts a new
-packet at nibble 0 of the next beat. Warps keep their decoder state across a
-sync beat.
+beat, after 16 core cycles in which the root takes no group, and at the end of
+a flush. A decoder discards a partial packet when a sync beat arrives and
+starts a new packet at nibble 0 of the next beat. Warps keep their decoder
+state across a sync beat.
 
 Overflow and resync
 -------------------
@@ -291,8 +292,9 @@ is dropped only at its queue:
   entries,
 - when it is a full packet of an event and the output FIFO holds 64 beats or
   more, or the queue has fewer than two free entries (three while an overflow
-  marker is waiting). Such a full packet is called refused. The flush walk's
-  packets are never refused,
+  marker is waiting). Such a full packet is called refused, also when it
+  meets one of the two conditions above. The flush walk's packets are never
+  refused,
 - when it is a delta or atom packet of a warp whose earlier packet was
   dropped after this packet's event read the warp's ``synced`` bit (the packet
   was computed against state that the decoder never received).
@@ -332,7 +334,7 @@ and the set of unsynced warps shrinks whenever the packets average less than
 the link. A rule that waits for an empty queue would leave some warps
 unsynced for good. Syncing all 256 warps takes 256 full packets of 112
 bits. At the rated load the link leaves 6.4 bits per core cycle for them, so
-a capture started at the rated load stops dropping after about 4,500 core
+a capture started at the rated load stops dropping within about 4,500 core
 cycles, and sooner at a lighter load.
 
 Packing tree
@@ -405,18 +407,17 @@ A flush (``CTRL.FLUSH``) stops the capture and walks the 64 warps of each SM.
 Once the capture is stopped every read slot of the state macros is free. For
 every synced warp with pending atoms the walk sends an atom packet with the
 current timestamp, clears the atoms in the state word and sets ``last_ts`` to
-that timestamp. The walk skips
-unsynced warps and leaves ``synced`` as it is. It issues a read only when the
-SM's queue has room for that packet and for every walk packet still in the
-pipeline, so a flush never drops a packet. When every lane's walk is done and
-the queues, nodes and root are empty, the root pads and writes the last beat
-and ``STATUS.FLUSH_DONE`` is set. With atoms pending in most warps, a flush
-takes about 235 core cycles at a queue depth of 2 (about 130 at 4 and 80 at
-8) when the stream is not stalled, because the walk issues a read only for a
-free entry. A
-capture start written during a walk takes effect one or two core cycles after
-the last lane's walk ends. Which of the two is free, and every walk packet of
-an SM is queued ahead of that SM's first event packet of the new capture.
+that timestamp. The walk skips unsynced warps and leaves ``synced`` as it is.
+It issues a read only when the SM's queue has room for that packet and for
+every walk packet still in the pipeline, so a flush never drops a packet while
+the link is up. When every lane's walk is done and the queues, nodes and root
+are empty, the root pads and writes the last beat and ``STATUS.FLUSH_DONE`` is
+set. With atoms pending in most warps, a flush takes about 235 core cycles at
+a queue depth of 2 (about 130 at 4 and 80 at 8) when the stream is not
+stalled, because the walk issues a read only for a free entry. A capture start
+written during a walk takes effect one or two core cycles after the last
+lane's walk ends. Which of the two is free, and every walk packet of an SM is
+queued ahead of that SM's first event packet of the new capture.
 
 Clocks and modes
 ----------------
@@ -469,23 +470,32 @@ in reset.
      - Effect
    * - ``core_rst_n``
      - Lanes, ``synced`` and age vectors, queues, tree, counters and the FIFO
-       write side are cleared. ``smN_ev_ready`` is low during the reset. The
-       FIFO is emptied from both sides by a handshake with the trace side.
-       The beat already offered on the stream stays valid until accepted, and
-       the next beat is a sync beat. The registers keep their values, so a
-       running capture goes on with full packets.
+       write side are cleared. ``smN_ev_ready`` is low and
+       ``STATUS.CAPTURING`` reads 0 during the reset. The FIFO is emptied from
+       both sides by a handshake with the trace side. The beat already offered
+       on the stream stays valid until accepted, and the next beat is a sync
+       beat. The registers keep their values, so a running capture goes on
+       from the first cycle after the reset, with full packets. A flush walk
+       ends, and ``STATUS.FLUSH_BUSY`` and ``FLUSH_DONE`` are cleared.
    * - ``trace_rst_n``
      - The FIFO read side and the stream master are cleared and
        ``m_axis_tvalid`` is low. The core side sees the link go down through
        a synchronizer. It discards the packets in the queues, nodes and root,
        holds every ``synced`` vector clear, and drops and counts the packets
        that arrive until the link is back. It then writes a sync beat, and the
-       overflow markers follow.
+       overflow markers follow. Every packet dropped while the link is down,
+       full packets included, counts in the next overflow marker. A flush walk
+       goes on and skips the warps that it reads while the link is down,
+       since none is synced. Its packets that meet the link down are dropped
+       and counted, and ``STATUS.FLUSH_DONE`` is set once the link is back and
+       the queues, nodes and root are empty.
    * - ``cfg_rst_n``
      - The registers return to their reset values, which stop the capture.
        ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low
        during the reset. The core domain is not reset. The next capture start
-       clears every ``synced`` vector.
+       clears every ``synced`` vector. ``STATUS.FLUSH_DONE`` is cleared and
+       held clear through the first core cycle after the reset. A flush walk
+       goes on and sets ``FLUSH_DONE`` if it ends later.
 
 After either a core or a trace reset the link is down until the FIFO
 handshake completes. A warp whose full packet was built while the link was
