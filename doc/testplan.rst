@@ -52,7 +52,10 @@ count. The checks per SM are these:
 - the drops beyond the marker counts are at most the missing full packets,
   since only full packets are refused,
 - the marker counts cover every gap whose first missing packet is a delta or
-  atom packet.
+  atom packet,
+- the marker counts are at most the missing packets that may have been delta
+  or atom packets, or full packets lost while a reset held the link down,
+  because no marker counts a refused full packet.
 
 Across a trace reset only events and drops are compared, and the drops only
 against the highest count, because packets that a reset discards are lost
@@ -154,6 +157,23 @@ source, so a run repeats exactly in any simulator.
        beat stays, the next beat is a sync beat, and an event is offered in
        the first cycle after the reset. Zero drops after the resync (design
        review R2, R3).
+   * - ``reset_core_first``
+     - Runs at the end of ``reset_core``, and alone with
+       ``+test=reset_core_first``. Five core resets of 3 to 12 cycles (the shortest, the longest and
+       three drawn from the seed) while every SM offers an indirect event
+       with a new target in every core cycle, with ``SYNC_INTERVAL`` at 0.
+       ``smN_ev_ready`` must fall and rise at the same delay of at most three
+       cycles behind ``core_rst_n``, so that it is low for exactly the length
+       of the reset, and each SM must have an event taken in the first cycle
+       after it. In resets of 10 cycles or more a ``STATUS`` read is taken
+       and answered while ``smN_ev_ready`` is low, and ``CAPTURING`` must
+       read 0. Once the link is up ``CAPTURING`` must read 1. After each reset
+       the events stop and the stream is drained. ``SMn_EVENTS`` must then
+       equal the handshakes that the bench saw at the port since
+       ``smN_ev_ready`` rose, ``SMn_PACKETS`` plus ``SMn_DROPS`` must equal
+       them as well, because every event sends one packet, and
+       ``SMn_PACKETS`` must equal the packets decoded after the reset's sync
+       beat.
    * - ``reset_trace``
      - Trace reset alone in mid-traffic with ``m_axis_tready`` low.
        ``m_axis_tvalid`` stays low, the first beat is a sync beat, drops while
@@ -186,6 +206,26 @@ source, so a run repeats exactly in any simulator.
        marker, and no beat is written but a periodic sync beat. Once the FIFO
        holds fewer than 64 beats, the warps' next events, five cycles apart
        so that no queue is short of room, must all arrive as full packets.
+   * - ``refused_full``
+     - Runs at the end of ``overflow``, and alone with
+       ``+test=refused_full``. Full packets refused for queue room, with ``SYNC_INTERVAL`` at 0 and
+       ``m_axis_tready`` high, so that the FIFO stays far below 64 beats.
+       After a capture start, warps 0 to 31 of SM3 are synced 12 cycles
+       apart. For 64 cycles SM3 then alternates an indirect event of a synced
+       warp (a delta packet) and one of an unsynced warp of 32 to 63 (a full
+       packet), the delta first in the first round and the full packet first
+       in the second. The other SMs meanwhile send an indirect event of an
+       unsynced warp in every cycle, so that the root falls behind. Every
+       warp sends once in the window, so each packet that the stream lacks is
+       one drop, and the model tells the dropped deltas from the refused full
+       packets. For every SM the markers' total must equal the dropped delta
+       packets and ``SMn_DROPS`` every dropped packet, and SM3 must have had
+       a full packet refused. A third round fills the stalled FIFO to about
+       120 beats with returns of warps 56 to 63 of every SM. SM3 then sends
+       40 deltas of at least 25 nibbles, which cannot share a queue entry,
+       among 16 full packets, so that deltas are dropped and marked beside the
+       refusals. The same checks apply, and SM3 must have dropped at least
+       one packet of each kind.
    * - ``flush``
      - Flush while all four SMs send at full rate, a flush with nothing
        pending, and a capture start written during a walk (design review R5).

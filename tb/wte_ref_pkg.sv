@@ -121,6 +121,12 @@ package wte_ref_pkg;
     return ptype == 4'h2 || ptype == 4'h3;
   endfunction
 
+  // A dropped full packet of an event is refused, and no marker counts it,
+  // unless the link was down when it reached its queue
+  function automatic bit may_be_marked(item_kind_e kind, bit [3:0] ptype, bit link_down);
+    return !is_full(ptype) || kind != ITEM_EVENT || link_down;
+  endfunction
+
   // field lengths
 
   function automatic int unsigned_length(bit [63:0] value);
@@ -638,6 +644,8 @@ package wte_ref_pkg;
     longint        lost_low[4];
     longint        lost_full_high[4];
     longint        lost_delta_sure[4];
+    longint        lost_marked_high[4];
+    longint        packets_at_sync[4];
     longint        walk_packets;
     longint        lost_full;
     longint        lost_delta;
@@ -690,6 +698,8 @@ package wte_ref_pkg;
         lost_low[s] = 0;
         lost_full_high[s] = 0;
         lost_delta_sure[s] = 0;
+        lost_marked_high[s] = 0;
+        packets_at_sync[s] = 0;
         drop_sure[s] = 0;
         drop_read[s] = 0;
         zero_read[s] = 0;
@@ -842,9 +852,11 @@ package wte_ref_pkg;
       int low = 0;
       int high = 0;
       int full_high = 0;
+      int marked_high = 0;
       int high_since_clear = 0;
       foreach (gap[i]) begin
         item_t it = gap[i];
+        bit link_down = in_loss_region(it.cycle);
         packet_t kept_packet;
         packet_t cut_packet;
         int kept_outcome;
@@ -863,6 +875,8 @@ package wte_ref_pkg;
             full_high++;
           else if (!by_reset)
             lost_delta_sure[s]++;
+          if (may_be_marked(it.kind, kept_packet.ptype, link_down))
+            marked_high++;
           cut = kept;
           cut.synced = 0;
           continue;
@@ -877,6 +891,8 @@ package wte_ref_pkg;
               high_since_clear++;
             if (is_full(cut_packet.ptype))
               full_high++;
+            if (may_be_marked(it.kind, cut_packet.ptype, link_down))
+              marked_high++;
             last = it.cycle;
             kept = cut;
           end
@@ -896,6 +912,8 @@ package wte_ref_pkg;
         end
         if ((kept_outcome != 0 && is_full(kept_packet.ptype)) || (cut_outcome != 0 && is_full(cut_packet.ptype)))
           full_high++;
+        if ((kept_outcome != 0 && may_be_marked(it.kind, kept_packet.ptype, link_down)) || (cut_outcome != 0 && may_be_marked(it.kind, cut_packet.ptype, link_down)))
+          marked_high++;
         if (cut_outcome != 0)
           kept = cut;
         cut.synced = 0;
@@ -905,6 +923,7 @@ package wte_ref_pkg;
         lost_low[s] += low;
       lost_packets[s] += high;
       lost_full_high[s] += full_high;
+      lost_marked_high[s] += marked_high;
       lost_since_clear[s] += high_since_clear;
       // a sure drop counts into the cleared counter when its event came after
       // the clear and after every reset's loss region
@@ -1049,6 +1068,7 @@ package wte_ref_pkg;
       // a periodic sync beat may trail its interval by the six beats that the
       // root can still hold when the interval is reached
       if (last) begin
+        packets_at_sync = packets;
         if (window_begun)
           sync_beats_since_begun++;
         if (sync_interval > 0 && beats_since_sync > 0 && beats_since_sync < sync_interval - 1

@@ -371,6 +371,16 @@ module wte_tb;
   longint      response_cycle = 0;
   longint      read_taken = 0;
 
+  // handshakes at each port since its ready was last low, and the cycles at
+  // which the reset pin and the ready outputs last changed
+  longint      port_taken [4];
+  longint      first_taken [4];
+  bit          ready_previous [4];
+  longint      ready_fell [4];
+  longint      ready_rose [4];
+  longint      reset_fell = -1;
+  longint      reset_rose = -1;
+
   // STATUS.DROPPED as the model gave it for the last STATUS read
   bit [3:0]    dropped_known = 0;
   bit [3:0]    dropped_model = 0;
@@ -403,6 +413,11 @@ module wte_tb;
       last_taken[s] = -1;
       events_recorded[s] = 0;
       ready_seen[s] = 0;
+      port_taken[s] = 0;
+      first_taken[s] = -1;
+      ready_previous[s] = 0;
+      ready_fell[s] = -1;
+      ready_rose[s] = -1;
       for (int w = 0; w < 64; w++) begin
         cur_addr[s][w] = (45'(s * 64 + w) << 28) ^ 45'h1A00_0000_0000 ^ 45'(rng.below(4096) * 16);
         cur_mask[s][w] = rng.chance(128) ? 32'hFFFF_FFFF : 32'(rng.next()) | 32'h1;
@@ -552,6 +567,16 @@ module wte_tb;
         ready_seen[s] = 1;
       else if (ready_seen[s] || core_run_cycles > 8)
         error($sformatf("sm%0d_ev_ready is %b out of reset", s, ev_ready[s]));
+      if (ev_ready[s] === 1'b0) begin
+        if (ready_previous[s])
+          ready_fell[s] = cycle;
+        ready_previous[s] = 0;
+        port_taken[s] = 0;
+        first_taken[s] = -1;
+      end else if (ev_ready[s] === 1'b1 && !ready_previous[s]) begin
+        ready_previous[s] = 1;
+        ready_rose[s] = cycle;
+      end
     end
 
     st = idle_step();
@@ -583,8 +608,12 @@ module wte_tb;
       ev_kind[s] = st.ev[s].kind;
       ev_taken[s] = st.ev[s].taken;
       ev_target[s] = st.ev[s].target;
-      if (st.ev[s].valid && ev_ready[s] === 1'b1)
+      if (st.ev[s].valid && ev_ready[s] === 1'b1) begin
         take_event(s, taken_at, ts_value, st.ev[s]);
+        port_taken[s]++;
+        if (first_taken[s] < 0)
+          first_taken[s] = taken_at;
+      end
     end
   end
 
@@ -941,6 +970,7 @@ module wte_tb;
   longint base_lost_high [4];
   longint base_lost_full [4];
   longint base_lost_delta [4];
+  longint base_lost_marked [4];
   longint base_beats = 0;
 
   task automatic set_counter_base();
@@ -952,13 +982,15 @@ module wte_tb;
       base_lost_high[s] = scoreboard.lost_packets[s];
       base_lost_full[s] = scoreboard.lost_full_high[s];
       base_lost_delta[s] = scoreboard.lost_delta_sure[s];
+      base_lost_marked[s] = scoreboard.lost_marked_high[s];
     end
     base_beats = scoreboard.decoder.beats;
   endtask
 
   // Drops are held to the packets that the stream lacks. A refused full
   // packet is a drop without a marker, so only the drops beyond the markers
-  // may be full packets. Packets and beats that a reset discards were
+  // may be full packets, and the markers count no full packet of an event
+  // unless the link was down. Packets and beats that a reset discards were
   // counted and are no drops, so across a reset the drops are only bounded
   // from above.
   task automatic check_drops(input string label, input int s, input longint drops, input bit all);
@@ -967,6 +999,7 @@ module wte_tb;
     longint high = scoreboard.lost_packets[s] - base_lost_high[s];
     longint full = scoreboard.lost_full_high[s] - base_lost_full[s];
     longint delta = scoreboard.lost_delta_sure[s] - base_lost_delta[s];
+    longint marked = scoreboard.lost_marked_high[s] - base_lost_marked[s];
     if (markers > drops)
       error($sformatf("%s: SM%0d markers count %0d, SM%0d_DROPS only %0d", label, s, markers, s, drops));
     if (drops - markers > full)
@@ -974,6 +1007,9 @@ module wte_tb;
                       label, s, drops, markers, full));
     if (markers < delta)
       error($sformatf("%s: SM%0d markers count %0d, but %0d delta or atom packets were dropped", label, s, markers, delta));
+    if (markers > marked)
+      error($sformatf("%s: SM%0d markers count %0d, but at most %0d lost packets were not refused full packets",
+                      label, s, markers, marked));
     if (drops > high || (all && drops < low))
       error($sformatf("%s: SM%0d_DROPS %0d, stream lacks %0d to %0d packets", label, s, drops, low, high));
   endtask
@@ -1015,11 +1051,13 @@ module wte_tb;
   // a core reset clears every counter, so the model knows no flag until it ends
   task automatic core_reset_on();
     core_rst_n = 0;
+    reset_fell = cycle;
     scoreboard.begin_clear(OPEN_REGION);
   endtask
 
   task automatic core_reset_off();
     core_rst_n = 1;
+    reset_rose = cycle;
     scoreboard.end_clear(cycle + 1, cycle + 1);
   endtask
 
@@ -1338,6 +1376,118 @@ module wte_tb;
       gen_rate[s] = 0;
     drain("end");
     check_counters("end");
+  endtask
+
+  // Core resets of 3 to 12 cycles while every SM offers an event in every
+  // cycle. The event taken in the first cycle after each reset counts like
+  // every later one, so the counters must match the handshakes at the ports.
+  task automatic run_reset_core_first();
+    int lengths [$];
+
+    // no periodic sync beat, so the last sync beat is the reset's own
+    write_ok(ADDR_SYNC_INTERVAL, 0);
+    scoreboard.sync_interval = 0;
+    ts_period = 5;
+    gen_direct = 0;
+    gen_mask_change = 0;
+    start_capture();
+    resume_events();
+    for (int s = 0; s < 4; s++)
+      gen_rate[s] = 256;
+    wait_cycles(300);
+
+    // the shortest and the longest reset, then lengths from the seed
+    lengths = '{3, 12};
+    repeat (3)
+      lengths.push_back(rng.range(3, 12));
+    foreach (lengths[i]) begin
+      wait_cycles(rng.range(40, 160));
+      first_cycle_reset($sformatf("core reset %0d of %0d cycles", i + 1, lengths[i]), lengths[i]);
+    end
+    for (int s = 0; s < 4; s++)
+      gen_rate[s] = 0;
+    drain("end");
+  endtask
+
+  task automatic first_cycle_reset(input string label, input int length);
+    longint events;
+    longint packets;
+    longint drops;
+    longint decoded;
+    bit [31:0] status = 0;
+    bit [31:0] status_after;
+    bit [1:0] resp = 2'bxx;
+    longint status_taken = -1;
+    longint status_answered = -1;
+
+    // a long reset also takes a STATUS read, which must show the capture stopped
+    @(negedge core_clk) core_reset_on();
+    scoreboard.begin_loss(cycle - reset_reach);
+    scoreboard.add_clear(cycle - reset_reach);
+    fork
+      begin
+        repeat (length) @(negedge core_clk);
+        core_reset_off();
+      end
+      if (length >= 10) begin
+        do
+          cfg_tick();
+        while (cycle < reset_fell + 2);
+        axil_read(ADDR_STATUS, status, resp, 1);
+        status_taken = read_taken;
+        status_answered = response_cycle;
+      end
+    join
+    wait_link_up(2000);
+    scoreboard.end_loss(cycle);
+    read_ok(ADDR_STATUS, status_after);
+    if (status_after[0] !== 1'b1)
+      error($sformatf("%s: STATUS.CAPTURING reads 0 after the reset with ENABLE set", label));
+    wait_cycles(200);
+    pause_events();
+    drain(label);
+
+    // ready follows the reset pin through the synchronizer, the same delay at both edges
+    for (int s = 0; s < 4; s++) begin
+      if (ready_fell[s] <= reset_fell || ready_rose[s] <= reset_rose) begin
+        error($sformatf("%s: sm%0d_ev_ready did not fall and rise with core_rst_n", label, s));
+        continue;
+      end
+      if (ready_rose[s] - ready_fell[s] != length || ready_fell[s] - reset_fell > 3)
+        error($sformatf("%s: sm%0d_ev_ready low for %0d cycles from %0d cycles after core_rst_n fell",
+                        label, s, ready_rose[s] - ready_fell[s], ready_fell[s] - reset_fell));
+      if (first_taken[s] != ready_rose[s] + 1)
+        error($sformatf("%s: SM%0d offered no event in the first cycle after the reset", label, s));
+    end
+
+    // the read data is loaded at an edge from the one that takes the address
+    // to the one before the response, all while ready is low
+    if (length >= 10) begin
+      if (status_taken <= ready_fell[0] || status_answered - 1 > ready_rose[0])
+        error($sformatf("%s: STATUS read from cycle %0d to %0d, not within the reset seen at the port from %0d to %0d",
+                        label, status_taken, status_answered, ready_fell[0], ready_rose[0]));
+      else if (resp !== OKAY || status[0] !== 1'b0)
+        error($sformatf("%s: STATUS reads %08h during the reset, answered %b, where CAPTURING must read 0",
+                        label, status, resp));
+    end
+
+    // the reset cleared every counter, and each event taken sends one packet
+    for (int s = 0; s < 4; s++) begin
+      read_counter(12'h100 + 12'(32 * s), events);
+      read_counter(12'h108 + 12'(32 * s), packets);
+      read_counter(12'h110 + 12'(32 * s), drops);
+      decoded = scoreboard.packets[s] - scoreboard.packets_at_sync[s];
+      if (events != port_taken[s])
+        error($sformatf("%s: SM%0d_EVENTS %0d, the port took %0d events from the first cycle after the reset",
+                        label, s, events, port_taken[s]));
+      if (packets + drops != port_taken[s])
+        error($sformatf("%s: SM%0d_PACKETS %0d and SM%0d_DROPS %0d make %0d, for %0d events taken that send a packet each",
+                        label, s, packets, s, drops, packets + drops, port_taken[s]));
+      if (packets != decoded)
+        error($sformatf("%s: SM%0d_PACKETS %0d, the stream held %0d after the reset's sync beat",
+                        label, s, packets, decoded));
+    end
+    @(posedge core_clk) paused = 0;
   endtask
 
   task automatic run_reset_trace();
@@ -1775,6 +1925,182 @@ module wte_tb;
         error($sformatf("SM%0d warps 32 to 39 not synced after the refusals", s));
     end
     check_counters("refusals");
+  endtask
+
+  // A full packet of an event that finds fewer than two free entries in its
+  // queue is refused, and no marker counts it. SM3 alternates deltas of
+  // synced warps with full packets of unsynced ones while the other SMs send
+  // a full packet in every cycle, so its queue fills. Every warp sends once,
+  // so that each gap in the stream is one packet and the model knows whether
+  // it was a delta or a refused full packet. A third round stalls the stream
+  // behind a nearly full FIFO, so that deltas are dropped as well.
+  task automatic run_refused_full();
+    write_ok(ADDR_SYNC_INTERVAL, 0);
+    scoreboard.sync_interval = 0;
+    ts_period = 4;
+    for (int round = 0; round < 3; round++) begin
+      pause_events();
+      stop_capture();
+      start_capture();
+      drain("capture start");
+      write_ok(ADDR_COUNTER_CLEAR, 1);
+      set_counter_base();
+      resume_events();
+      if (round < 2)
+        refused_full_round(round);
+      else
+        refused_full_stalled();
+    end
+  endtask
+
+  longint refusal_drops [4];
+  longint refusal_markers [4];
+  longint refusal_low [4];
+  longint refusal_high [4];
+  longint refusal_delta [4];
+  longint refusal_full [4];
+
+  task automatic refusal_base();
+    for (int s = 0; s < 4; s++) begin
+      refusal_markers[s] = scoreboard.marker_drops[s];
+      refusal_low[s] = scoreboard.lost_low[s];
+      refusal_high[s] = scoreboard.lost_packets[s];
+      refusal_delta[s] = scoreboard.lost_delta_sure[s];
+      refusal_full[s] = scoreboard.lost_full_high[s];
+      read_counter(12'h110 + 12'(32 * s), refusal_drops[s]);
+    end
+  endtask
+
+  // markers against the dropped deltas and SMn_DROPS against every drop, SM3 first so that its verdict leads
+  task automatic check_refusals(input string label, output longint delta_sm3, output longint full_sm3);
+    for (int i = 0; i < 4; i++) begin
+      int s = (i + 3) % 4;
+      longint drops;
+      longint markers = scoreboard.marker_drops[s] - refusal_markers[s];
+      longint low = scoreboard.lost_low[s] - refusal_low[s];
+      longint high = scoreboard.lost_packets[s] - refusal_high[s];
+      longint delta = scoreboard.lost_delta_sure[s] - refusal_delta[s];
+      longint full = scoreboard.lost_full_high[s] - refusal_full[s];
+      read_counter(12'h110 + 12'(32 * s), drops);
+      drops -= refusal_drops[s];
+      if (low != high)
+        error($sformatf("%s: SM%0d lost %0d to %0d packets, where each warp sent once", label, s, low, high));
+      if (markers != delta)
+        error($sformatf("%s: SM%0d overflow markers carry %0d drops, but %0d delta packets were dropped beside %0d refused full packets",
+                        label, s, markers, delta, full));
+      if (drops != high)
+        error($sformatf("%s: SM%0d_DROPS grew by %0d, but %0d delta and %0d full packets were dropped",
+                        label, s, drops, delta, full));
+      if (s == 3) begin
+        delta_sm3 = delta;
+        full_sm3 = full;
+        $display("%s: SM3 dropped %0d delta and %0d full packets, markers carry %0d", label, delta, full, markers);
+      end
+    end
+  endtask
+
+  // warps 0 to length - 1 of SM0 to SM2, each in its own random order
+  function automatic void shuffled_warps(input int length, output int order [3][$]);
+    for (int s = 0; s < 3; s++) begin
+      int list [$];
+      order[s].delete();
+      for (int w = 0; w < length; w++)
+        list.push_back(w);
+      while (list.size() > 0) begin
+        int k = rng.below(list.size());
+        order[s].push_back(list[k]);
+        list.delete(k);
+      end
+    end
+  endfunction
+
+  task automatic sync_sm3(input int count);
+    for (int w = 0; w < count; w++) begin
+      step_t st = idle_step();
+      st.ev[3] = make_indirect(3, w, rng.range(4, 24));
+      plan.push_back(st);
+      plan_idle(11);
+    end
+    wait_plan();
+  endtask
+
+  task automatic refused_full_round(input int round);
+    string label = $sformatf("refused full packets, round %0d", round + 1);
+    int order [3][$];
+    longint delta_sm3;
+    longint full_sm3;
+
+    // SM3's warps 0 to 31 synced, 12 cycles apart
+    sync_sm3(32);
+    drain({label, ", warps synced"});
+    if (!scoreboard.warps_synced(3, 0, 32))
+      error($sformatf("%s: SM3 warps 0 to 31 not synced", label));
+    refusal_base();
+
+    // 64 cycles, the first round with a delta of SM3 first, the second with a full packet
+    shuffled_warps(64, order);
+    for (int k = 0; k < 64; k++) begin
+      step_t st = idle_step();
+      for (int s = 0; s < 3; s++)
+        st.ev[s] = make_indirect(s, order[s][k], rng.range(4, 24));
+      st.ev[3] = make_indirect(3, k % 2 == round ? k / 2 : 32 + k / 2, rng.range(4, 24));
+      plan.push_back(st);
+    end
+    wait_plan();
+    drain(label);
+    check_refusals(label, delta_sm3, full_sm3);
+    if (full_sm3 == 0)
+      error($sformatf("%s: no full packet of SM3 was refused, so its queue never filled", label));
+    check_counters(label);
+  endtask
+
+  // The stalled FIFO is filled to about 120 of its 130 beats by returns of
+  // warps 56 to 63, and SM3 then sends deltas of warps 0 to 39, each too long
+  // to share a queue entry, and full packets of warps 40 to 55. The deltas
+  // that find the queue full are dropped and marked, and the full packets are
+  // refused for FIFO room or queue room.
+  task automatic refused_full_stalled();
+    string label = "refused full packets, stalled stream";
+    int order [3][$];
+    longint level;
+    longint delta_sm3;
+    longint full_sm3;
+
+    sync_sm3(40);
+    sync_warps(56, 8, {label, ", warps synced"});
+    if (!scoreboard.warps_synced(3, 0, 40))
+      error($sformatf("%s: SM3 warps 0 to 39 not synced", label));
+    refusal_base();
+    ready_mode = READY_LOW;
+    fill_fifo(56, 8, 120, level);
+    if (level < 116 || level > 128)
+      error($sformatf("%s: stalled FIFO holds %0d beats, where about 120 were planned", label, level));
+
+    // five deltas of 25 nibbles or more and two full packets in every seven cycles
+    shuffled_warps(56, order);
+    for (int k = 0; k < 56; k++) begin
+      step_t st = idle_step();
+      int group = k / 7;
+      int place = k % 7;
+      for (int s = 0; s < 3; s++)
+        st.ev[s] = make_indirect(s, order[s][k], rng.range(4, 24));
+      if (place < 5) begin
+        int w = 5 * group + place;
+        cur_mask[3][w] = cur_mask[3][w] ^ 32'hF000_0000;
+        st.ev[3] = make_indirect(3, w, -(1 << 30) - rng.below(1 << 20));
+      end else begin
+        st.ev[3] = make_indirect(3, 40 + 2 * group + place - 5, rng.range(4, 24));
+      end
+      plan.push_back(st);
+    end
+    wait_plan();
+    wait_cycles(20);
+    drain(label);
+    check_refusals(label, delta_sm3, full_sm3);
+    if (delta_sm3 == 0 || full_sm3 == 0)
+      error($sformatf("%s: SM3 dropped %0d deltas and %0d full packets, so its queue never filled", label,
+                      delta_sm3, full_sm3));
+    check_counters(label);
   endtask
 
   task automatic run_stalls();
@@ -2762,9 +3088,17 @@ module wte_tb;
     reset_all();
     case (test_name)
       "workload": run_workload();
-      "reset_core": run_reset_core();
+      "reset_core": begin
+        run_reset_core();
+        run_reset_core_first();
+      end
+      "reset_core_first": run_reset_core_first();
       "reset_trace": run_reset_trace();
-      "overflow": run_overflow();
+      "overflow": begin
+        run_overflow();
+        run_refused_full();
+      end
+      "refused_full": run_refused_full();
       "stalls": run_stalls();
       "reset_cfg": run_reset_cfg();
       "flush": run_flush();
