@@ -1367,3 +1367,15 @@ stops the tree builder, so every later stage is checked to keep every spare
 with its master, place and ties. Scan stitching, the chain order, repair and
 the hold report leave spares out by name. The final netlist holds the spares
 and the synthesized netlist does not.
+
+Release 2.4.1
+-------------
+
+Release 2.4.1 is laid out again from RTL that takes and counts the event of
+the first core cycle after a core reset and leaves every refused full packet
+out of the overflow markers, as Resets and Overflow and resync state. The
+flow, constraints, outline, pins, macro places, power grid and spare islands
+are those of 2.4, both grades are signed off as in 2.4, and the chip sees the
+same abstract. The change was not made in metal on the 2.4 database, because
+the whole flow from RTL takes less than an hour with sign-off and leaves
+every spare free for a later change.

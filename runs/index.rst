@@ -243,6 +243,38 @@ give the cause and fix of each run that decided something.
      - 0 judged
      - 8,584
 
+   * - 23, layout of release 2.4
+     - bf15577
+     - spare islands after global placement, three layouts to GDS at
+       909 ps, sign-off ``--release`` with both configurations, PASS
+     - +36.7 at 909 ps, +127.7 at 1,000 ps
+     - 0
+     - +7.1 (shift, FF)
+     - 0
+     - 0 judged
+     - 8,721.6 with 129.8 of spares
+   * - 24, release 2.4
+     - e8b4204, clean checkout
+     - ``make release``: RTL to GDS, sign-off ``--release`` PASS with both
+       configurations, own checks with their bad inputs, hand-off at both
+       grades, 28 DRC seeds
+     - +36.7 at 909 ps, +127.7 at 1,000 ps
+     - 0
+     - +7.1 (shift, FF)
+     - 0
+     - 0 judged
+     - 8,721.6
+   * - 25, layout of release 2.4.1
+     - 07a126f
+     - the mended RTL to GDS at 909 ps, sign-off ``--record`` with both
+       configurations, PASS, regression, 8 DRC seeds
+     - +68.5 at 909 ps, +159.5 at 1,000 ps
+     - 0
+     - +6.8 (shift, FF)
+     - 0
+     - 0 judged
+     - 8,731.5 with 129.8 of spares
+
 Records
 -------
 
@@ -273,3 +305,4 @@ Records
    022-release-2.3
    023-release-2.4-layout
    024-release-2.4
+   025-release-2.4.1-layout
