@@ -140,17 +140,17 @@ same.
 DRC windows
 -----------
 
-On a GDS of this layout written by the flow at 03:40 (the release run writes
-the same shapes, with other time stamps), ``signoff run signoff/wte.toml
---only drc --seed N`` ran for seeds 1 to 8, two threads each. ``make
-drc-windows``::
+The recording run judged the default draw on the GDS that the flow wrote at
+03:40, and ``signoff run signoff/wte.toml --only drc --seed N`` judged seeds
+1 to 8 on the same file, two threads each. The release run writes the same
+records apart from time stamps (run 026). ``make drc-windows``::
 
-    drc_windows: PASS 8 runs with 0 violations
-    166 of 228 windows judged, 62 never judged
+    drc_windows: PASS 9 runs with 0 violations
+    172 of 228 windows judged, 56 never judged
 
-New windows by seed: 46, 34, 24, 21, 11, 13, 11, 6. Never judged: 28 over
-the state macros, 12 over the FIFO macros, 7 on the top edge, 5 on the
-bottom edge, 2 on the left and right edges, 3 corners and 5 in the core.
-The sampling was stopped there, while seeds still added windows. Every
-judged run had 0 violations beside 22,158 to 24,063 markers in the rules
-that stock blocks break too, which the command does not judge.
+New windows by run: default 46, seeds 1 to 8: 35, 21, 20, 18, 8, 11, 9, 4.
+Never judged: 26 over the state macros, 11 over the FIFO macros, 5 on the
+top edge, 5 on the bottom edge, 1 on the left edge, 3 corners and 5 in the
+core. Sampling stopped there, while seeds still added windows. Every judged
+run had 0 violations beside 22,158 to 24,063 markers in the rules that stock
+blocks break too, which the command does not judge.

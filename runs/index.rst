@@ -274,6 +274,17 @@ give the cause and fix of each run that decided something.
      - 0
      - 0 judged
      - 8,731.5 with 129.8 of spares
+   * - 26, release 2.4.1
+     - 9302019, clean checkout
+     - ``make release``: RTL to GDS, sign-off ``--release`` PASS with
+       both configurations, own checks with their bad inputs, hand-off at both
+       grades
+     - +68.5 at 909 ps, +159.5 at 1,000 ps
+     - 0
+     - +6.8 (shift, FF)
+     - 0
+     - 0 judged
+     - 8,731.5
 
 Records
 -------
@@ -306,3 +317,4 @@ Records
    023-release-2.4-layout
    024-release-2.4
    025-release-2.4.1-layout
+   026-release-2.4.1
