@@ -323,11 +323,12 @@ Requests that meet
    * - Case
      - Outcome
    * - an event and a filter write in one cycle
-     - the core copy of the settings follows the register two core cycles
-       after the write takes effect. Events in those two cycles may see either
-       setting. Events after them see the new one. The filter settings that one
-       write changes reach the lanes together, so no event sees a mix of old
-       and new ones. A cfg reset acts as a write of every reset value.
+     - the core copy of the settings follows the register within two core
+       cycles after the write takes effect. Events in those two cycles may
+       see either setting. Events after them see the new one. The filter
+       settings that one write changes reach the lanes together, so no event
+       sees a mix of old and new ones. A cfg reset acts as a write of every
+       reset value.
    * - an event and a write of ``CTRL.ENABLE`` (a ``FLUSH`` write included)
      - events in the three core cycles after the write takes effect may see
        the capture running or stopped. Later events see the new state.
